@@ -7,8 +7,12 @@ estimate_parasitics -placement
 
 # A buffer at every port but the clocks, so that repair can build a tree behind the
 # high-fanout inputs (scan_en reaches 11,194 pins) and integration meets one known cell.
+# The SDC holds the test enables constant, and buffer_ports and repair skip such nets, so
+# they are freed for this step to get a tree behind their port buffers.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
 repair_design -max_utilization $::env(MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
