@@ -498,9 +498,22 @@ foreach iterm $macro_pins {
 report_clock_skew
 report_clock_latency -clocks core_clk
 
-# The trunk nets carry no non-default rule. At double width and spacing on M4 to M7 (run 6)
-# detailed routing stalled at 54 to 79 violations, all of them Rect Only on M4 to M6 at the
-# trunk's wide wires.
+# trunk wires at double width and spacing on M6 and M7
+# On M4 to M7 (run 6) detailed routing stalled at 54 to 79 Rect Only violations on M4 to M6 at
+# the wide wires. With the clock kept on M6 and M7 the same rule routed clean (run 10).
+set widths {}
+set spacings {}
+foreach name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+foreach net [$block getNets] {
+  if {[string match core_clk_trunk_*_net [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 
 # timing repair after the tree
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one pass each.
