@@ -18,28 +18,75 @@ lefs += [f"{platform}/lef/{macro}.lef" for macro in macros.split()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
-# The router ends some wires with a stub of a few nanometres and no extension past the point
-# before it. KLayout joins such a stub into its path and loses the metal at the joint (8 M2
-# wires of run 7, which signoff's lvs found missing from the GDS). A stub shorter than half the
-# narrowest wire lies inside the default end extension of the segment before it, so it is left
-# out of the copy of the DEF that is streamed.
-stub = re.compile(r"\( (-?\d+|\*) (-?\d+|\*) \)(\s*)\( (-?\d+|\*) (-?\d+|\*) 0 \)")
-dropped = []
+# The router ends some wires with a stub of a few nanometres and no extension, starting where
+# another wire of the net ends. KLayout joins the two into one path with the stub's end, so
+# where the other wire had the default extension that metal is lost (8 M2 wires of run 7,
+# which signoff's lvs found missing from the GDS). Such a stub lies inside that extension and
+# is left out of the copy of the DEF that is streamed. Next to a wire that ends with no
+# extension the joined path is whole, so the stub stays (run 11 lost one by dropping it).
+point = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: (-?\d+))? \)")
+wiring = re.compile(r"^\s*(?:\+ ROUTED|NEW) (\S+) (\(.*\))\s*$")
 
 
-def drop_stub(match):
-    x0, y0, x1, y1 = match.group(1), match.group(2), match.group(4), match.group(5)
-    short_x = "*" not in (x0, x1) and y1 == "*" and abs(int(x1) - int(x0)) < 9
-    short_y = "*" not in (y0, y1) and x1 == "*" and abs(int(y1) - int(y0)) < 9
-    if short_x or short_y:
-        dropped.append(match.group(0).split())
-        return match.group(0)[: match.group(0).index(")") + 1]
-    return match.group(0)
+def statement_points(line):
+    match = wiring.match(line)
+    if not match or "RECT" in line or "VIRTUAL" in line:
+        return None, []
+    points = []
+    x = y = None
+    for px, py, ext in point.findall(match.group(2)):
+        x = x if px == "*" else int(px)
+        y = y if py == "*" else int(py)
+        points.append((x, y, None if ext == "" else int(ext)))
+    if point.sub("", match.group(2)).strip():
+        return match.group(1), points[:1]
+    return match.group(1), points
+
+
+def net_stubs(lines):
+    ends = []
+    stubs = []
+    for index, line in enumerate(lines):
+        layer, points = statement_points(line)
+        if len(points) < 2:
+            continue
+        first, second, last, before = points[0], points[1], points[-1], points[-2]
+        ends.append((index, layer, first[:2], first[2], first[1] == second[1]))
+        ends.append((index, layer, last[:2], last[2], last[1] == before[1]))
+        horizontal = first[1] == second[1]
+        length = abs(second[0] - first[0]) + abs(second[1] - first[1])
+        if len(points) == 2 and first[2] is None and second[2] == 0 and length < 9:
+            stubs.append((index, layer, first[:2], horizontal))
+    drops = []
+    for index, layer, start, horizontal in stubs:
+        for other, other_layer, end, ext, other_horizontal in ends:
+            if other != index and other_layer == layer and end == start and ext is None and other_horizontal == horizontal:
+                drops.append(index)
+                break
+    return drops
 
 
 with open(def_file) as stream:
-    text = stub.sub(drop_stub, stream.read())
-print(f"{len(dropped)} wire stubs inside the end extension before them left out")
+    lines = stream.read().split("\n")
+dropped = 0
+net_start = None
+in_nets = False
+for number, line in enumerate(lines):
+    if line.startswith("NETS "):
+        in_nets = True
+    elif line.startswith("END NETS"):
+        in_nets = False
+    elif in_nets and line.startswith("    - "):
+        net_start = number
+    if in_nets and net_start is not None and line.rstrip().endswith(";"):
+        block = lines[net_start : number + 1]
+        for index in net_stubs(block):
+            row = net_start + index
+            lines[row] = lines[row][: lines[row].index(")") + 1]
+            dropped += 1
+        net_start = None
+print(f"{dropped} wire stubs inside the end extension before them left out")
+text = "\n".join(lines)
 streamed = f"{build}/6_final_gds.def"
 with open(streamed, "w") as stream:
     stream.write(text)
