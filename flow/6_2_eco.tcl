@@ -47,9 +47,9 @@ set hold [slack min]
 set violations [route_violations]
 puts [format "routed: setup WNS %.1f ps, hold WNS %.1f ps, %d routing violations" $setup $hold $violations]
 
-# A hold miss is repaired up to the margin; a positive hold slack below it is left as it is,
-# since mending it costs a detailed route of the whole block.
-if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= 0 && $violations == 0} {
+# Hold below the margin is repaired, although it costs a detailed route of the whole block:
+# signoff's extraction read a port path 3.9 ps worse than this one (run 11, -0.046 ps at FF).
+if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
   puts "eco: nothing to mend"
   write_db $::env(BUILD)/6_2_eco.odb
   exit 0
@@ -89,7 +89,7 @@ for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES) && [slack max] < $::env(ECO_S
 # incremental global routing, then a detailed route of every net along the new guides, since
 # the incremental global route of a database read from file rewrites the guides of all nets.
 set hold [slack min]
-if {$hold >= 0 && $violations == 0} {
+if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
   puts [format "eco: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" $swapped [slack max] $hold]
   write_db $::env(BUILD)/6_2_eco.odb
   exit 0
@@ -97,7 +97,7 @@ if {$hold >= 0 && $violations == 0} {
 
 remove_fillers
 global_route -start_incremental
-if {$hold < 0} {
+if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -max_utilization $::env(MAX_UTILIZATION)
 }

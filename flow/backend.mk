@@ -30,7 +30,7 @@ ROUTE_END_ITER := 30
 
 # ECO on the routed database: repaired up to these margins on extracted parasitics
 ECO_SETUP_MARGIN_PS := 5
-ECO_HOLD_MARGIN_PS := 5
+ECO_HOLD_MARGIN_PS := 8
 ECO_SWAP_PASSES := 6
 ROUTE_ADJUSTMENT := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_PLACE_DISPLACEMENT := 100 100
