@@ -324,8 +324,19 @@ macros' M4 pins, and an M8 and M9 mesh. Static drop is at most 3% per rail,
 with 2.5 mW for each 256x128 macro and 1.0 mW for each of the others (both
 estimates from abstract models). Each rail is fed from its own pads on a
 60 um grid, VDD and VSS offset by 30 um, which stand for the chip's bumps.
-Each pad is modelled as points across its 16 um footprint on M8 and M9 straps
-of about 1.6 um.
+Each pad is modelled as points across its 16 um footprint on the M8 and M9
+straps under it.
+
+As built, M7 has a 0.544 um strap of each net every 7.2 um, and M8 and M9 a
+2 um strap of each net every 8 um, so that every pad lands on two straps of
+its net in each direction. The first plan, with one 1.6 um strap of each net
+every 60 um on M8 and M9 and M7 every 21.6 um, dropped 12.0% on VDD (run 11):
+at 0.4 ohm a square a 1.6 um strap has 15 ohm between pads, and the free-list
+macros, which draw the densest current, were fed over long M6 straps. The pad
+grid starts at (8.37, 11.7) um for VDD, which gives VDD 15 pads and VSS 10.
+Note that signoff's drop analysis adds the macro estimates to the macros' own
+Liberty power, so in run 11 it drew 73.3 mW in the macros, where the estimates
+alone give 28 mW.
 
 Test
 ----
