@@ -500,7 +500,9 @@ report_clock_latency -clocks core_clk
 
 # trunk wires at double width and spacing on M6 and M7
 # On M4 to M7 (run 6) detailed routing stalled at 54 to 79 Rect Only violations on M4 to M6 at
-# the wide wires. With the clock kept on M6 and M7 the same rule routed clean (run 10).
+# the wide wires. With the clock kept on M6 and M7 the same rule routes clean (run 10), but the
+# deck forbids M6 and M7 wires at an even multiple of the minimum width, so the ECO stage
+# narrows the rule to spacing alone and routes the trunk again.
 set widths {}
 set spacings {}
 foreach name {M6 M7} {

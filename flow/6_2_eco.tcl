@@ -41,6 +41,29 @@ proc route_violations {} {
   return $count
 }
 
+# The trunk's double width on M6 and M7 breaks the deck's rules on even multiples of the
+# minimum width (M6.W.3, 14 markers in run 12a) and on via widths, which the router does not
+# know. The trunk nets take a rule of double spacing at the normal width and are routed again.
+set widened {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    lappend widened [$net getName]
+  }
+}
+if {[llength $widened]} {
+  set spacings {}
+  foreach name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$block getDbUnitsPerMicron]}]
+  }
+  create_ndr -name clock_trunk_spaced -spacing $spacings
+  foreach name $widened {
+    assign_ndr -ndr clock_trunk_spaced -net $name
+  }
+  puts "eco: [llength $widened] trunk nets take double spacing at normal width"
+}
+
 extract
 set setup [slack max]
 set hold [slack min]
@@ -49,7 +72,7 @@ puts [format "routed: setup WNS %.1f ps, hold WNS %.1f ps, %d routing violations
 
 # Hold below the margin is repaired, although it costs a detailed route of the whole block:
 # signoff's extraction read a port path 3.9 ps worse than this one (run 11, -0.046 ps at FF).
-if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
+if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0 && ![llength $widened]} {
   puts "eco: nothing to mend"
   write_db $::env(BUILD)/6_2_eco.odb
   exit 0
@@ -89,7 +112,7 @@ for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES) && [slack max] < $::env(ECO_S
 # incremental global routing, then a detailed route of every net along the new guides, since
 # the incremental global route of a database read from file rewrites the guides of all nets.
 set hold [slack min]
-if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
+if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0 && ![llength $widened]} {
   puts [format "eco: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" $swapped [slack max] $hold]
   write_db $::env(BUILD)/6_2_eco.odb
   exit 0

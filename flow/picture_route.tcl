@@ -17,5 +17,5 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / $dbu}}]
-save_image -area $area -resolution [expr {[$die dx] / $dbu / 1000}] $::env(BUILD)/hje_routed.png
+save_image -area $area -resolution [expr {[$die dx] / $dbu / 700}] $::env(BUILD)/hje_routed.png
 exit
