@@ -120,6 +120,12 @@ if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0 && ![llength $widene
 
 remove_fillers
 global_route -start_incremental
+
+# The gates that the clock tree splits off join the test enable's tree late: run 12a had 916
+# SE pins over the slew limit, up to 1.42 ns. Repair sees the test enables as free inputs.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -max_utilization $::env(MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -max_utilization $::env(MAX_UTILIZATION)
