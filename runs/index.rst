@@ -108,3 +108,23 @@ clocks and placement parasitics, so hold is not judged there.
      - 1 V1.S.2 marker (sampled)
      - 9,267 um2
      - r05_routed
+   * - 12a
+     - 7e6e53f, run 11's stitched placement
+     - GDS, whole sign-off
+     - +11.7 (signoff)
+     - 0
+     - +0.43 (signoff, FF)
+     - 0
+     - 14 M6.W.3, 2 V1.S.2 (sampled)
+     - 9,474 um2
+     - r06_grid_and_trunk
+   * - 12b
+     - eeacfd6 to fd3608e
+     - GDS, whole sign-off
+     - -5.3 (signoff)
+     - -6.6
+     - -3.1 (signoff, FF)
+     - 0
+     - 0 (sampled)
+     - 9,530 um2
+     - r06_grid_and_trunk

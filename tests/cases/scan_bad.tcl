@@ -11,10 +11,14 @@ proc si_load {net} {
       return [$iterm getInst]
     }
   }
+  # A flop's output can feed a hold buffer of a functional path too, so every buffer is tried.
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      return [si_load [[$inst findITerm Y] getNet]]
+      set found [si_load [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
     }
   }
   return NULL

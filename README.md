@@ -12,28 +12,33 @@ Yosys and OpenROAD scripts, around 16 SRAM macros.
 ## Status
 
 The block is not signed off. The RTL is frozen at commit 90344f0. The flow
-runs from synthesis to a routed GDS, and run 11 (commit ba11f1b) went through
-the whole sign-off: SIGNOFF FAIL with every failing item on the pending list.
-Figures below name the run that made them; the runs are in `runs/`.
+runs from synthesis to a routed GDS, and run 12b (flow of commit fd3608e) went
+through the whole sign-off: every check passes but slack, electrical and
+clocks, each on the pending list. Figures below name the run that made them;
+the runs are in `runs/`, and `runs/signoff.csv` holds run 12b's recorded
+figures.
+
+![routed layout](runs/hje_routed.png)
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C) | 1.25 ns, no negative slack | setup +15.9 ps at SS, hold -0.046 ps at FF (one endpoint), every mode and corner, extracted | run 11, `signoff` slack |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns, no negative slack | setup -5.3 ps at SS (3 endpoints), hold -3.1 ps at FF (one scan path), extracted, missed | run 12b, `signoff` slack |
 | probe latency, one matching row | at most 15 cycles | 13 | bench `latency` |
 | each further chain link | at most 9 cycles | 7 | bench `latency` |
 | throughput, uniform keys, full table | at most 2.0 cycles an operation | 1.156 | bench `workload` |
-| size | about 50,000 cells | 49,201 after synthesis at 17 contexts | run 3 |
+| size | about 50,000 cells | 49,185 after synthesis, 61,974 standard cells in the final netlist | run 12b |
 | utilization at the floorplan | 52% | 51.9% | run 3 |
-| outline | 2:1 rectangle | die 286.74 x 143.37 um | run 3 |
-| SLVT share | at most 32% of cells | 5.8% after the clock tree | run 5 |
-| scan | 16 chains, no clock mixed | 15 core chains of 682 to 683 flops, one ring chain of 161 | run 3, `make -C tests scan-shift` |
-| core clock insertion delay | at most 350 ps at SS | 356 to 399 ps (extracted), missed; 352 ps with the inner clock nets on M6 and M7 | runs 7 and 10 |
-| core clock skew | at most 80 ps at SS | 42.6 ps (extracted) | run 7 |
+| outline | 2:1 rectangle | die 286.74 x 143.37 um (41,110 um2) | run 3 |
+| SLVT share | at most 32% of cells | 5.5% | run 12b, `make -C tests vt-mix` |
+| scan | 16 chains, no clock mixed | 783 bits through every chain of the final netlist | run 12b, `make -C tests scan-shift` |
+| core clock insertion delay | at most 350 ps at SS | 333.4 to 368.8 ps (extracted), missed | run 12b, `make clock-check` |
+| core clock skew | at most 80 ps at SS | 35.4 ps (extracted) | run 12b, `make clock-check` |
+| clock slew at every clock pin | 60 ps at TT | 72.4 ps at 25 pins, missed | run 12b, `signoff` clocks |
 | line and branch coverage | 90% | 99.7% and 99.4% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only bench,mutants` |
-| setup and hold, every mode and corner, extracted | no negative slack | 37 of 39 items pass; hold at FF misses by 0.046 ps | run 11 |
-| static IR drop | at most 3% per rail | 12.0% VDD, 5.9% VSS, missed | run 11 |
-| DRC, LVS | clean | one V1.S.2 marker in the sampled windows; one M2 wire missing from the GDS | run 11 |
+| static IR drop | at most 3% per rail | 2.22% VDD, 2.39% VSS | run 12b, `signoff` ir |
+| DRC, LVS | clean | 0 markers in the sampled windows, LVS clean | run 12b |
+| power | no target | 94.4 mW on the workload at TT | run 12b, `signoff` power |
 
 Open items stand in `signoff/pending`.
 
@@ -58,8 +63,9 @@ the block, and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
 Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 
-The kit ships no simulation model of the LVT clock gate `ICGx1_ASAP7_75t_L`, so
-`tb/models/` holds a behavioural one, named to `signoff` under `[sim]`. Icarus
+The kit ships no simulation model of the LVT clock gates `ICGx1_ASAP7_75t_L` and
+`ICGx8DC_ASAP7_75t_L`, so `tb/models/` holds behavioural ones, named to
+`signoff` under `[sim]`. Icarus
 Verilog 13 cannot read several SystemVerilog forms of the RTL, so the
 four-state reset check simulates the RTL as elaborated by Yosys's
 `read_slang`, with no optimization, rather than the source files.
@@ -70,8 +76,11 @@ four-state reset check simulates the RTL as elaborated by Yosys's
 | --- | --- |
 | `make ci` | the test command: lock, design, bench and mutants in `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement, scan stitching, repair |
-| `make gds` | clock tree, global and detailed routing, final database and netlist, GDS |
+| `make gds` | clock tree, global and detailed routing, the ECO stage on the routed database (swaps to SLVT for setup, test-enable and hold repair with a second detailed route), final database and netlist, GDS |
 | `make signoff` | everything to GDS, then `signoff` in full and the project's own checks |
-| `make bus-plan` | the bus plan table, `doc/bus_plan.rst`, from the routed database |
+| `make bus-plan` | the bus plan table, `doc/bus_plan.rst`, from the final database |
+| `make clock-check` | insertion delay and skew of `core_clk` on the final database with its extracted parasitics |
+| `make picture-route` | the routed layout picture, `build/hje/hje_routed.png` |
+| `make sources` | the pads of the drop analysis, `signoff/hje.sources.toml`, from the power grid |
 | `make report` | placed timing, area and cell counts |
 | `make model` | the Murphi models (outside CI) |
