@@ -188,7 +188,12 @@ flop's output and lost chain 7 at flop 121. The trace now tries every buffer
 ``signoff run signoff/hje.toml -j 8 --record`` on run 12b wrote
 runs/signoff.csv and ended SIGNOFF FAIL: 22 checks passed, and ir, drc, lvs and
 record failed only because their pending rows had nothing left under them. The
-rows were removed.
+rows were removed, and a second whole run on the same database, without
+``--record``, ended:
+
+::
+
+    SIGNOFF OPEN hje (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

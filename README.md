@@ -13,8 +13,8 @@ Yosys and OpenROAD scripts, around 16 SRAM macros.
 
 The block is not signed off. The RTL is frozen at commit 90344f0. The flow
 runs from synthesis to a routed GDS, and run 12b (flow of commit fd3608e) went
-through the whole sign-off: every check passes but slack, electrical and
-clocks, each on the pending list. Figures below name the run that made them;
+through the whole sign-off: SIGNOFF OPEN, with every check passing but slack,
+electrical and clocks, each on the pending list. Figures below name the run that made them;
 the runs are in `runs/`, and `runs/signoff.csv` holds run 12b's recorded
 figures.
 
