@@ -84,6 +84,20 @@ global_connect
 puts "clock gates: $gate_count after the split"
 detailed_placement
 
+# The test enables get their trees once the gates are split, and repair sees them as free
+# inputs to buffer the upper nets.
+source flow/enable_tree.tcl
+foreach port {scan_en scan_mode} {
+  enable_tree $port
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -max_utilization $::env(MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+
 # insert_buffer crashes on this flat database, so buffers are added through odb.
 proc buffer_loads {net master_name name x y} {
   set block [ord::get_db_block]
@@ -498,19 +512,27 @@ foreach iterm $macro_pins {
 report_clock_skew
 report_clock_latency -clocks core_clk
 
-# trunk wires at double width and spacing on M6 and M7
+# trunk wires
 # On M4 to M7 (run 6) detailed routing stalled at 54 to 79 Rect Only violations on M4 to M6 at
-# the wide wires. With the clock kept on M6 and M7 the same rule routes clean (run 10), but the
-# deck forbids M6 and M7 wires at an even multiple of the minimum width, so the ECO stage
-# narrows the rule to spacing alone and routes the trunk again.
+# double-width wires. Kept on M6 and M7 the double width routed clean (run 10), but the deck
+# forbids M6 and M7 wires at an even multiple of the minimum width (M6.W.3, 14 markers in run
+# 12a). The technology's width table allows 0.032, 0.16, 0.288 um and up; the trunk takes
+# CLOCK_TRUNK_WIDTH from it (0 keeps the minimum width) at CLOCK_TRUNK_SPACING, since the
+# trunk's segments of up to 80 um carry most of the insertion delay (run 12b: 190 ps from the
+# pin to the west end of the spine at SS).
 set widths {}
 set spacings {}
 foreach name {M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  if {$::env(CLOCK_TRUNK_WIDTH) > 0} {
+    lappend widths $name $::env(CLOCK_TRUNK_WIDTH)
+  }
+  lappend spacings $name $::env(CLOCK_TRUNK_SPACING)
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+if {[llength $widths]} {
+  create_ndr -name clock_trunk -width $widths -spacing $spacings
+} else {
+  create_ndr -name clock_trunk -spacing $spacings
+}
 foreach net [$block getNets] {
   if {[string match core_clk_trunk_*_net [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

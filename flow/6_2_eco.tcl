@@ -10,12 +10,11 @@ read_sdc constraints/hje_func.sdc
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
-proc extract {} {
-  set spef $::env(BUILD)/6_2_eco_in.spef
+proc extract {db spef} {
   file delete $spef
-  if {[catch {exec env EXTRACT_DB=$::stage_input EXTRACT_SPEF=$spef \
+  if {[catch {exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef \
       openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl \
-      > $::env(BUILD)/logs/6_2_eco_extract.log 2>@1} message] || ![file exists $spef]} {
+      > $::env(BUILD)/logs/[file rootname [file tail $spef]]_extract.log 2>@1} message] || ![file exists $spef]} {
     puts "ERROR extraction failed: $message"
     exit 1
   }
@@ -41,30 +40,7 @@ proc route_violations {} {
   return $count
 }
 
-# The trunk's double width on M6 and M7 breaks the deck's rules on even multiples of the
-# minimum width (M6.W.3, 14 markers in run 12a) and on via widths, which the router does not
-# know. The trunk nets take a rule of double spacing at the normal width and are routed again.
-set widened {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    lappend widened [$net getName]
-  }
-}
-if {[llength $widened]} {
-  set spacings {}
-  foreach name {M6 M7} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$block getDbUnitsPerMicron]}]
-  }
-  create_ndr -name clock_trunk_spaced -spacing $spacings
-  foreach name $widened {
-    assign_ndr -ndr clock_trunk_spaced -net $name
-  }
-  puts "eco: [llength $widened] trunk nets take double spacing at normal width"
-}
-
-extract
+extract $::stage_input $::env(BUILD)/6_2_eco_in.spef
 set setup [slack max]
 set hold [slack min]
 set violations [route_violations]
@@ -72,7 +48,7 @@ puts [format "routed: setup WNS %.1f ps, hold WNS %.1f ps, %d routing violations
 
 # Hold below the margin is repaired, although it costs a detailed route of the whole block:
 # signoff's extraction read a port path 3.9 ps worse than this one (run 11, -0.046 ps at FF).
-if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0 && ![llength $widened]} {
+if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
   puts "eco: nothing to mend"
   write_db $::env(BUILD)/6_2_eco.odb
   exit 0
@@ -80,39 +56,72 @@ if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS)
 
 # Setup first by swapping cells on the failing paths to their SLVT twins. The flavours share
 # their layout but for the implant, so no wire moves and no net needs routing again.
-proc twin {master} {
-  if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} {
+proc twin {master from to} {
+  if {![regsub "_ASAP7_75t_$from\$" [$master getName] "_ASAP7_75t_$to" name]} {
     return NULL
   }
   return [[ord::get_db] findMaster $name]
 }
 
-set swapped 0
-for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES) && [slack max] < $::env(ECO_SETUP_MARGIN_PS)} {incr pass} {
-  set count 0
-  foreach end [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN_PS)] {
-    foreach pin [[$end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} continue
-      set inst [$iterm getInst]
-      set faster [twin [$inst getMaster]]
-      if {$faster eq "NULL" || [string match ICG* [$faster getName]]} continue
-      $inst swapMaster $faster
-      incr count
+proc swap_setup {label} {
+  set swapped 0
+  for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES) && [slack max] < $::env(ECO_SETUP_MARGIN_PS)} {incr pass} {
+    set count 0
+    foreach end [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN_PS)] {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set faster [twin [$inst getMaster] L SL]
+        if {$faster eq "NULL" || [string match ICG* [$faster getName]]} continue
+        $inst swapMaster $faster
+        incr count
+      }
     }
+    incr swapped $count
+    puts [format "eco %s swap pass %d: %d cells to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" $label $pass $count \
+      [slack max] [slack min]]
+    if {$count == 0} break
   }
-  incr swapped $count
-  puts [format "eco swap pass %d: %d cells to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" $pass $count \
-    [slack max] [slack min]]
-  if {$count == 0} break
+  return $swapped
 }
+
+# Hold misses left after the last route: SLVT cells on the failing paths go back to LVT where
+# the setup slack through their output keeps ECO_HOLD_SWAP_GUARD_PS.
+proc swap_hold {label} {
+  set swapped 0
+  for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES) && [slack min] < 0} {incr pass} {
+    set count 0
+    foreach end [find_timing_paths -path_delay min -scenes ff -sort_by_slack -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set slower [twin [$inst getMaster] SL L]
+        if {$slower eq "NULL" || [string match ICG* [$slower getName]]} continue
+        set through [lindex [find_timing_paths -through $pin -path_delay max -scenes ss -group_path_count 1] 0]
+        if {$through ne "" && [sta::time_sta_ui [$through slack]] < $::env(ECO_HOLD_SWAP_GUARD_PS)} continue
+        $inst swapMaster $slower
+        incr count
+      }
+    }
+    incr swapped $count
+    puts [format "eco %s hold swap pass %d: %d cells to LVT, setup WNS %.1f ps, hold WNS %.1f ps" $label $pass \
+      $count [slack max] [slack min]]
+    if {$count == 0} break
+  }
+  return $swapped
+}
+
+set swapped [swap_setup routed]
 
 # Hold misses, and what the router left, need new cells or new wires: timing repair with
 # incremental global routing, then a detailed route of every net along the new guides, since
 # the incremental global route of a database read from file rewrites the guides of all nets.
 set hold [slack min]
-if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0 && ![llength $widened]} {
+if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
   puts [format "eco: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" $swapped [slack max] $hold]
   write_db $::env(BUILD)/6_2_eco.odb
   exit 0
@@ -121,8 +130,8 @@ if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0 && ![llength $widene
 remove_fillers
 global_route -start_incremental
 
-# The gates that the clock tree splits off join the test enable's tree late: run 12a had 916
-# SE pins over the slew limit, up to 1.42 ns. Repair sees the test enables as free inputs.
+# Repair sees the test enables as free inputs, for the loads that the cells added since the
+# clock-tree stage bring to their trees.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_utilization $::env(MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -146,6 +155,16 @@ puts "eco: $swapped cells swapped, $rerouted nets routed again"
 detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITER)
 write_db $::env(BUILD)/6_2_eco_unfilled.odb
+
+# The second route moves slack by up to 20 ps (run 12b: setup from +13.5 to -5.3 ps, hold from
+# +8 to -3.1 ps), so the new wires are extracted and the cells swapped once more.
+extract $::env(BUILD)/6_2_eco_unfilled.odb $::env(BUILD)/6_2_eco_routed.spef
+puts [format "rerouted: setup WNS %.1f ps, hold WNS %.1f ps" [slack max] [slack min]]
+set late [swap_setup rerouted]
+set early [swap_hold rerouted]
+puts [format "eco: after the second route %d cells to SLVT and %d to LVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+  $late $early [slack max] [slack min]]
+report_check_types -max_slew -max_capacitance -violators
 
 filler_placement $::env(FILL_CELLS)
 global_connect
