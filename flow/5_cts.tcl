@@ -410,13 +410,15 @@ dict for {inst late} $latest_below {
 puts [format "clock balance: bound %.1f ps, %d gates hung on earlier nets" $bound $moved]
 estimate_parasitics -placement
 
+# A leaf gets the whole number of stages that brings it nearest the latest leaf plus
+# CLOCK_BALANCE_ROUNDING of a stage (0.5 rounds to the nearest stage, 0 never passes the latest).
 set step $::env(CLOCK_BALANCE_STEP_PS)
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   set leaves [leaf_latencies]
   set latest [tcl::mathfunc::max {*}[dict values $leaves]]
   set inserted 0
   dict for {net time} $leaves {
-    set stages [expr {int(($latest - $time) / $step + 0.5)}]
+    set stages [expr {int(($latest - $time) / $step + $::env(CLOCK_BALANCE_ROUNDING))}]
     if {$stages < 1} continue
     set driver ""
     foreach iterm [$net getITerms] {
