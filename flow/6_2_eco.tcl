@@ -117,11 +117,13 @@ proc swap_hold {label} {
 
 set swapped [swap_setup routed]
 
-# Hold misses, and what the router left, need new cells or new wires: timing repair with
-# incremental global routing, then a detailed route of every net along the new guides, since
-# the incremental global route of a database read from file rewrites the guides of all nets.
+# Setup that the swaps leave, hold misses, and what the router left need new cells or new
+# wires: timing repair with incremental global routing, then a detailed route of every net
+# along the new guides, since the incremental global route of a database read from file
+# rewrites the guides of all nets.
+set setup [slack max]
 set hold [slack min]
-if {$hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
+if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS) && $violations == 0} {
   puts [format "eco: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" $swapped [slack max] $hold]
   write_db $::env(BUILD)/6_2_eco.odb
   exit 0
@@ -135,6 +137,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_utilization $::env(MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# What the swaps left of setup is repaired by sizing and buffering before hold.
+if {$setup < $::env(ECO_SETUP_MARGIN_PS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+}
 if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -max_utilization $::env(MAX_UTILIZATION)
