@@ -264,6 +264,14 @@ layers only; run 10 then routed clean with 352 ps of insertion and 28 ps of
 skew, against 399 ps and 43 ps for run 7 (run record "Runs 7 to 11", section
 Runs 8 to 10).
 
+The deck forbids M6 and M7 wires at an even multiple of the minimum width, so
+the double-width trunk broke M6.W.3 (run 12a). From run 13 the trunk keeps
+double spacing on M6 and M7; its width is a setting, CLOCK_TRUNK_WIDTH, which
+may take the minimum or a width from the technology's width table (0.16 um
+and up). Each clock gate is split into copies of at most 16 flops within
+24 um, and each leaf is balanced up to the latest leaf without passing it
+(CLOCK_BALANCE_ROUNDING 0).
+
 Floorplan
 ---------
 
@@ -349,6 +357,13 @@ other fifteen. The reset synchronizers' asynchronous flops are left out, and
 ``scan_mode`` takes their outputs from the reset ports. No chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` as their test
 enable.
+
+``scan_en`` reaches about 11,200 pins and ``scan_mode`` a few. Both are
+constant in each sign-off mode, so only their slew is judged. The clock-tree
+stage builds their trees once the clock gates are split: leaves of at most 24
+loads within 30 um under a BUFx6f, then groups of at most 8 buffers, each
+level twice as wide, up to one root buffer that the port drives; repair then
+buffers the long upper nets.
 
 LVT is the main library. SLVT may make up at most 32% of cells.
 

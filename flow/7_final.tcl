@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD)/6_2_eco.odb
+set stage_input $::env(BUILD)/6_3_swap.odb
 source flow/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/hje_func.sdc

@@ -64,13 +64,15 @@ route_settings := ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER 
 eco_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER \
   SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX HOLD_BUFFER_PERCENT MAX_UTILIZATION DONT_USE FILL_CELLS
 final_settings := CLOCK_WIRE_LAYER FILL_CELLS
+swap_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES
 
-.PHONY: cts groute route eco final gds clock-check clock-check-bad picture-route bus-plan
+.PHONY: cts groute route eco swap final gds clock-check clock-check-bad picture-route bus-plan
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_1_groute.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_2_eco.odb
+swap: $(BUILD)/6_3_swap.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -87,7 +89,10 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb FORCE
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb FORCE
 	$(call stage,6_2_eco,$< $(BUILD)/reports/route_drc.rpt flow/load_corners.tcl flow/extract.tcl flow/6_2_eco.tcl $(FLOW_SDC),$(library_settings) $(eco_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_eco.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/6_2_eco.odb FORCE
+$(BUILD)/6_3_swap.odb: $(BUILD)/6_2_eco.odb FORCE
+	$(call stage,6_3_swap,$< flow/load_corners.tcl flow/extract.tcl flow/6_3_swap.tcl $(FLOW_SDC),$(library_settings) $(swap_settings),$(OPENROAD) flow/6_3_swap.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_3_swap.odb FORCE
 	$(call stage,6_final,$< flow/load_corners.tcl flow/7_final.tcl $(FLOW_SDC),$(library_settings) $(final_settings),$(OPENROAD) flow/7_final.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
