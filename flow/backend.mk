@@ -3,7 +3,10 @@ CLOCK_LAYER_MIN := M6
 CLOCK_WIRE_LAYER := M6
 CLOCK_TRUNK_BUFFER := BUFx12f_ASAP7_75t_SL
 CLOCK_TRUNK_SPAN := 80
-CLOCK_TRUNK_WIDTH := 0.16
+# Run 13a took the trunk at 0.16 um with leaves rounded to the nearest stage, run 13b the
+# minimum width with leaves never past the latest: 331.0 to 365.7 ps of insertion at SS against
+# 316.3 to 354.2 ps, and 22 against 15 pins over the slew limit (runs/r07_enable_tree.rst).
+CLOCK_TRUNK_WIDTH := 0
 CLOCK_TRUNK_SPACING := 0.064
 CLOCK_SPINE_GAP := 6
 CLOCK_TAPS := 8
@@ -19,7 +22,7 @@ GATE_CLUSTER_SPAN := 24
 CLOCK_BALANCE_BUFFER := BUFx12f_ASAP7_75t_SL
 CLOCK_BALANCE_STEP_PS := 20
 CLOCK_BALANCE_PASSES := 3
-CLOCK_BALANCE_ROUNDING := 0.5
+CLOCK_BALANCE_ROUNDING := 0
 MACRO_CLOCK_BUFFER := BUFx12_ASAP7_75t_SL
 MACRO_CLOCK_LEAD_PS := 50
 MACRO_CLOCK_STAGE_PS := 30
