@@ -128,3 +128,23 @@ clocks and placement parasitics, so hold is not judged there.
      - 0 (sampled)
      - 9,530 um2
      - r06_grid_and_trunk
+   * - 13a
+     - 4dd3ead to 9bfc36a, trunk 0.16 um
+     - GDS, whole sign-off
+     - +11.0 (signoff)
+     - 0
+     - +3.4 (signoff, FF)
+     - 0
+     - 2 V1.S.2 (sampled)
+     - 10,302 um2
+     - r07_enable_tree
+   * - 13b
+     - 4a4541f to 9bfc36a, settings of c467f1f
+     - GDS, whole sign-off
+     - +12.0 (signoff)
+     - 0
+     - +8.5 (signoff, FF)
+     - 0
+     - 2 V1.S.2 (sampled)
+     - 9,818 um2
+     - r07_enable_tree
