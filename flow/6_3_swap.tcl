@@ -2,7 +2,7 @@
 # share their layout but for the implant, so no wire moves and nothing is routed again.
 # Run 13a's ECO stage ended with setup +11.0 ps and hold +6.5 ps but 42 pins over the slew
 # limit (up to 378.6 ps against 320 ps), all on nets that its second route lengthened.
-set stage_input $::env(BUILD)/6_2_eco.odb
+set stage_input $::env(BUILD)/6_2_metal.odb
 source flow/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/hje_func.sdc
@@ -131,6 +131,25 @@ proc swap_hold {} {
   return $swapped
 }
 
+# Clock gates to their CLOCK_GATE_VT twin. The latest registers of run 13b sit behind clock
+# gates at the west end of the trunk (egress), at 354.2 ps of insertion at SS against 350 ps;
+# on its routed database, all 1,316 gates in SLVT read 349.0 ps, setup +4.8 ps and hold at FF
+# -1.0 ps. The gates take the same place and pins in either flavour.
+proc swap_clock_gates {} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set twin [twin $master $::env(MAIN_VT) $::env(CLOCK_GATE_VT)]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  return $swapped
+}
+
+set gates [swap_clock_gates]
+report_state "$gates clock gates to $::env(CLOCK_GATE_VT)VT"
 set late [swap_setup]
 report_state "$late cells to SLVT for setup"
 set strong [swap_slew]

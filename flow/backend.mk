@@ -46,6 +46,11 @@ ECO_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 12
 ECO_HOLD_SWAP_GUARD_PS := 30
 ECO_SWAP_PASSES := 6
+# metal ECO on the routed database (flow/6_2_metal.tcl)
+METAL_ECO_SLEW_MARGIN := 20
+METAL_ECO_KEEPOUT := ICG*
+# clock gates swapped to this threshold voltage on the routed database (flow/6_3_swap.tcl)
+CLOCK_GATE_VT := SL
 ROUTE_ADJUSTMENT := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_PLACE_DISPLACEMENT := 100 100
 # Fill of both flavours: the filler placer takes the implant of the neighbouring cells.
@@ -67,14 +72,17 @@ route_settings := ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER 
 eco_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER \
   SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX HOLD_BUFFER_PERCENT MAX_UTILIZATION DONT_USE FILL_CELLS
 final_settings := CLOCK_WIRE_LAYER FILL_CELLS
-swap_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES
+metal_settings := METAL_ECO_SLEW_MARGIN METAL_ECO_KEEPOUT ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER \
+  SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX DONT_USE FILL_CELLS
+swap_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES CLOCK_GATE_VT
 
-.PHONY: cts groute route eco swap final gds clock-check clock-check-bad picture-route bus-plan
+.PHONY: cts groute route eco metal swap final gds clock-check clock-check-bad picture-route bus-plan
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_1_groute.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_2_eco.odb
+metal: $(BUILD)/6_2_metal.odb
 swap: $(BUILD)/6_3_swap.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -92,7 +100,10 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb FORCE
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb FORCE
 	$(call stage,6_2_eco,$< $(BUILD)/reports/route_drc.rpt flow/load_corners.tcl flow/extract.tcl flow/6_2_eco.tcl $(FLOW_SDC),$(library_settings) $(eco_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_eco.tcl)
 
-$(BUILD)/6_3_swap.odb: $(BUILD)/6_2_eco.odb FORCE
+$(BUILD)/6_2_metal.odb: $(BUILD)/6_2_eco.odb FORCE
+	$(call stage,6_2_metal,$< flow/load_corners.tcl flow/extract.tcl flow/6_2_metal.tcl $(FLOW_SDC),$(library_settings) $(metal_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_metal.tcl)
+
+$(BUILD)/6_3_swap.odb: $(BUILD)/6_2_metal.odb FORCE
 	$(call stage,6_3_swap,$< flow/load_corners.tcl flow/extract.tcl flow/6_3_swap.tcl $(FLOW_SDC),$(library_settings) $(swap_settings),$(OPENROAD) flow/6_3_swap.tcl)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_3_swap.odb FORCE

@@ -33,10 +33,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# the kit ships no simulation model of the LVT clock gates (ICGx1 from synthesis, ICGx8DC from
-# the clock tree)
+# the kit ships no simulation model of the clock gates (ICGx1 from synthesis, ICGx8DC from the
+# clock tree, swapped to SLVT on the routed database)
 [sim]
-models = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/ICGx8DC_ASAP7_75t_L.v"]
+models = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/ICGx8DC_ASAP7_75t_L.v", "tb/models/ICGx8DC_ASAP7_75t_SL.v"]
 
 # Jigsaw-HJE interface, section Operation beat: bits 127:124 are reserved and ignored.
 [[allow]]
