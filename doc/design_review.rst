@@ -53,7 +53,8 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
        and ready and valid outputs are forced low by the reset synchronizer's
        output.
      - ``reset_core``, ``reset_both`` (beat offered in the asserting cycle);
-       scan shift simulation (not yet built)
+       scan shift simulation of the final netlist, ``make -C tests
+       scan-shift`` (run 14: 783 bits through each of the 16 chains)
    * - R5
      - With ``res_tready`` low, a probe holding one match receives a second
        one, and the lane return cannot be stalled, so a beat is lost.
@@ -68,7 +69,9 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - serious
      - The project's own models with a plain write, used in RTL and netlist
        simulation. The 16 macros are black boxes in the GDS.
-     - ``delete``; gate-level simulation (not yet run)
+     - ``delete``; gate-level simulation of the synthesised and final
+       netlists with these models, ``signoff`` gatesim (run 14: every test
+       passes from each of four initial states)
    * - R7
      - The first context region held about 4,200 um2 against about 3,800 um2
        of context cells, 90% full before growth.
@@ -84,8 +87,9 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - Channels hold no cells. Muxes, hold cells and clock buffers sit at the
        channel foot. Macros are placed MX, so their clock and address pins
        face the spine. SRAM clocks come early from trunk taps.
-     - floorplan check in CI; global route overflow per channel and clock
-       slew (not yet run)
+     - floorplan check in CI; global route with 0 overflow (run 13b, whose
+       global route run 14 keeps); clock slew at every clock pin, at most
+       59.4 ps at TT against 60 ps, ``signoff`` clocks (run 14)
    * - R9
      - A 490 um clock path from the northeast pin with two fan-out levels and
        a gate stage gives 350 to 400 ps of insertion, and unbalanced gated
@@ -93,7 +97,8 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - serious
      - An SLVT trunk ending at the west registers' centroid, a stage budget
        of 150, 100 and 100 ps, and each gate placed with its flops.
-     - insertion delay and skew script at SS (not yet built)
+     - insertion delay and skew script at SS, ``make clock-check`` (run 14:
+       312.4 to 349.0 ps, skew 36.7 ps)
    * - R10
      - A 60 um bump grid shared by both rails gives about 3% of drop from the
        slot banks alone.
@@ -101,7 +106,8 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - Each rail has its own pads on a 60 um grid, VDD and VSS offset by
        30 um, each modelled across its 16 um footprint on 1.6 um M8 and M9
        straps.
-     - ``signoff`` ir on the final layout (not yet run)
+     - ``signoff`` ir on the final layout (run 14: 1.94% on VDD, 2.42% on
+       VSS)
    * - R11
      - A retire and an accept on one bucket in the same cycle leave the new
        operation waiting for a retire pulse that has passed, or on its own
@@ -143,7 +149,9 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
        index, write flag and a valid.
      - minor
      - The bus plan counts 141 wires for each lane's request.
-     - bus plan table (not yet built)
+     - bus plan table, ``doc/bus_plan.rst`` (``make bus-plan``); its net
+       counts take every net on a segment's paths, logic included, so the
+       table alone does not show the 141 wires
    * - S1
      - With every egress entry reserved by probes that hold a match while
        another probe owns the packet, the owner can never reserve an entry

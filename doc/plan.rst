@@ -272,6 +272,12 @@ and up). Each clock gate is split into copies of at most 16 flops within
 24 um, and each leaf is balanced up to the latest leaf without passing it
 (CLOCK_BALANCE_ROUNDING 0).
 
+The clock gates are built in LVT and swapped to their SLVT twins on the
+routed database (CLOCK_GATE_VT), where the flavours share their layout. In
+run 13b the latest registers sat behind gates at the west end of the trunk,
+at 354.2 ps of insertion at SS; with every gate in SLVT, run 14 read 349.0 ps
+(run record "Run 14", section Swap stage).
+
 Floorplan
 ---------
 

@@ -148,3 +148,13 @@ clocks and placement parasitics, so hold is not judged there.
      - 2 V1.S.2 (sampled)
      - 9,818 um2
      - r07_enable_tree
+   * - 14
+     - run 13b to 6_2_eco, then 50c4561
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +16.8 (signoff)
+     - 0
+     - +7.5 (signoff, FF)
+     - 0
+     - 0 (sampled)
+     - 9,818 um2
+     - r08_metal_eco
