@@ -160,16 +160,49 @@ a slot bank's write data into its macro (``slot_xbar.g_bank[7]``).
 case: scan shift of 783 bits through each of the 16 chains, the four-state
 reset check, and the Vt mix (SLVT 6.799% of 62,391 cells).
 
+Further DRC windows
+-------------------
+
+The deck runs on 87 of the die's 435 windows of 10 um, drawn by a seed.
+``signoff run signoff/hje.toml --only drc --seed N`` on run 14, each in an
+output folder of its own, drew more:
+
+::
+
+    seed 1: PASS  drc          3 of 3 items passed, 1311 s
+    seed 2: PASS  drc          3 of 3 items passed, 1243 s
+    seed 3: PASS  drc          3 of 3 items passed, 1304 s
+    seed 4: PASS  drc          3 of 3 items passed, 1512 s
+    seed 5: PASS  drc          3 of 3 items passed, 1563 s
+    seed 6: PASS  drc          3 of 3 items passed, 1417 s
+
+Together with the recorded run's draw, the seven draws held at least 189
+distinct windows, counted by the centre of each window's V2 shapes on a
+10 um grid. No marker outside the rules that stock blocks break too was
+found in any of them.
+
+Hold buffers
+------------
+
+On run 14's final database, 8,229 cells carry the names of hold repair
+(``hold*``), all BUFx2 in LVT, 599.9 um2 or 6.1% of the cell area. Following
+each through buffer chains to the first other loads, 7,154 of them lie on
+chains that reach a scan input (SI); the other 1,075 do not. Most hold repair therefore serves the
+shift paths from a flop's QN to the next flop's SI. This was counted by a
+probe script outside the repository.
+
 Left open
 ---------
 
 - The slew margin is thin: the worst pin reads 0.3198 ns against 0.32 ns at
   SS, and insertion 349.0 ps against 350 ps. Both pass, with less than 1% to
   spare.
-- The sign-off deck ran on 87 of 435 windows. Further windows drawn with
-  ``--seed`` are recorded below.
+- The deck has not run on every window: seven draws held at least 189 of
+  435, and the draws overlap more with each seed (section Further DRC
+  windows).
+- Hold repair on the scan paths costs about 7,150 BUFx2 cells (section Hold
+  buffers). Ordering each chain by clock arrival, or lockup latches between
+  distant flops, would need fewer; neither was tried.
 - In run 13a the ECO stage's repair_timing for setup reported "No setup
   violations found" with setup at -28.4 ps. That was not looked into.
 - The return stations sit up to 269 um from their banks (doc/bus_plan.rst).
-- Run 13b's ECO stage added 1,099 hold buffers; how many sit on scan paths
-  was not counted.
