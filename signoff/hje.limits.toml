@@ -86,3 +86,8 @@ max = 15
 [[goal]]
 figure = "bench_max_link_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: a 2:1 rectangle from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41110
