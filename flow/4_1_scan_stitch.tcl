@@ -91,7 +91,11 @@ dict for {chain flops} $chains {
 close $report
 
 # the tie cells that held the scan outputs low and now drive nothing
-foreach net [lsort -unique $ties] {
+set tie_nets [dict create]
+foreach net $ties {
+  dict set tie_nets [$net getName] $net
+}
+foreach net [dict values $tie_nets] {
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {

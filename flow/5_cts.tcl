@@ -461,9 +461,16 @@ proc choose_tap {taps wanted x y} {
   return [lindex $best 1]
 }
 
+# Macros are taken in name order, since handles name memory addresses and sorting them made
+# the buffers' legalisation order differ from run to run.
+set macro_insts [dict create]
+foreach iterm $macro_pins {
+  dict set macro_insts [[$iterm getInst] getName] [$iterm getInst]
+}
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set macro_buffers {}
-foreach inst [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
+foreach name [lsort [dict keys $macro_insts]] {
+  set inst [dict get $macro_insts $name]
   set box [$inst getBBox]
   set column_bottom [$box yMin]
   foreach other [$block getInsts] {
