@@ -10,6 +10,28 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# old scan chains
+# The chains stitched after placement are taken apart before any repair and stitched again in
+# clock tree order once the tree stands. Cells destroyed after the first repair of the session
+# leave the resizer with stale pins, and repair_design then crashes on them.
+source flow/scan_order.tcl
+set unstitched 0
+set removed 0
+foreach inst [scan_flops] {
+  set input [$inst findITerm SI]
+  set net [$input getNet]
+  $input disconnect
+  incr removed [strip_unloaded $net]
+  incr unstitched
+}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set net [$out getNet]
+  $out disconnect
+  incr removed [strip_unloaded $net]
+}
+puts "scan order: $unstitched flops taken off their chains, $removed buffers removed"
+
 # clock gates split by location
 # A gate whose flops are spread over the die gets a wide subtree of its own, which the tree
 # builder cannot balance against the rest. Each gate is therefore cloned so that every copy
@@ -547,6 +569,66 @@ foreach net [$block getNets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
+
+# scan chains in clock tree order
+# Chains stitched by location hop between leaves at almost every bit, and each such hop carries
+# the derates of two unshared clock paths, which hold repair paid for with BUFx2 cells.
+sta::worst_slack_cmd max
+set core [nearest_path [lindex [tree_order [[$block findBTerm core_clk] getNet]] 1]]
+set ring [nearest_path [lindex [tree_order [[$block findBTerm ring_clk] getNet]] 1]]
+set listed [expr {[llength $core] + [llength $ring]}]
+if {$listed != $unstitched} {
+  error "scan order: $listed of $unstitched scan flops found below the clock ports"
+}
+
+# The core walk is cut into equal runs, which go to the core chains west to east by their
+# centre, as the pins are.
+set ring_chain $::env(RING_SCAN_CHAIN)
+set core_chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  if {$chain != $ring_chain} {
+    lappend core_chains $chain
+  }
+}
+set runs {}
+for {set run 0} {$run < [llength $core_chains]} {incr run} {
+  set first [expr {$run * [llength $core] / [llength $core_chains]}]
+  set last [expr {($run + 1) * [llength $core] / [llength $core_chains] - 1}]
+  set flops [lrange $core $first $last]
+  set x 0
+  foreach inst $flops {
+    incr x [lindex [$inst getLocation] 0]
+  }
+  lappend runs [list [expr {$x / double([llength $flops])}] $flops]
+}
+set chains [dict create $ring_chain $ring]
+foreach chain $core_chains run [lsort -real -index 0 $runs] {
+  dict set chains $chain [lindex $run 1]
+}
+
+set report [open $::env(BUILD)/reports/scan_chains.txt w]
+dict for {chain flops} $chains {
+  set tail {}
+  while {[llength $flops] > 1 && [first_stage [lindex $flops end]]} {
+    lappend tail [lindex $flops end]
+    set flops [lrange $flops 0 end-1]
+  }
+  set flops [concat $tail $flops]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  puts $report "$chain [clock_root [[lindex $flops 0] findITerm CLK]] [llength $flops]"
+}
+close $report
+puts "scan order: [llength $core] core_clk and [llength $ring] ring_clk flops restitched in clock tree order"
+estimate_parasitics -placement
+repair_design -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+estimate_parasitics -placement
 
 # timing repair after the tree
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one pass each.

@@ -62,7 +62,8 @@ CLOCK_MAX_INSERTION_PS := 350
 CLOCK_MAX_SKEW_PS := 80
 CLOCK_BAD_SKEW_PS := 5
 
-cts_settings := CLOCK_LAYER_MIN CLOCK_WIRE_LAYER CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPAN CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_SPINE_GAP CLOCK_TAPS \
+# The stage stitches the scan chains again in clock tree order, so it takes the chain settings.
+cts_settings := SCAN_CHAINS RING_SCAN_CHAIN CLOCK_LAYER_MIN CLOCK_WIRE_LAYER CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPAN CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_SPINE_GAP CLOCK_TAPS \
   CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER \
   CLOCK_GATE_CELL GATE_CLUSTER_SINKS GATE_CLUSTER_SPAN CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP_PS \
   CLOCK_BALANCE_PASSES CLOCK_BALANCE_ROUNDING ENABLE_LEAF_LOADS ENABLE_LEAF_SPAN ENABLE_LEAF_BUFFER ENABLE_FANOUT ENABLE_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_PS MACRO_CLOCK_STAGE_PS MACRO_CLOCK_TOLERANCE_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT \
@@ -76,7 +77,7 @@ metal_settings := METAL_ECO_SLEW_MARGIN METAL_ECO_KEEPOUT ROUTE_THREADS ROUTE_EN
   SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX DONT_USE FILL_CELLS
 swap_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES CLOCK_GATE_VT
 
-.PHONY: cts groute route eco metal swap final gds clock-check clock-check-bad picture-route bus-plan
+.PHONY: cts groute route eco metal swap final gds clock-check clock-check-bad picture-route bus-plan scan-report
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_1_groute.odb
@@ -88,7 +89,7 @@ final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 $(BUILD)/5_cts.odb: $(BUILD)/4_3_dplace.odb FORCE
-	$(call stage,5_cts,$< flow/load_corners.tcl flow/enable_tree.tcl flow/5_cts.tcl $(FLOW_SDC),$(library_settings) $(cts_settings),$(OPENROAD) flow/5_cts.tcl)
+	$(call stage,5_cts,$< flow/load_corners.tcl flow/enable_tree.tcl flow/scan.tcl flow/scan_order.tcl flow/5_cts.tcl $(FLOW_SDC),$(library_settings) $(cts_settings),$(OPENROAD) flow/5_cts.tcl)
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb FORCE
 	$(call stage,6_1_groute,$< flow/load_corners.tcl flow/6_1_groute.tcl $(FLOW_SDC),$(library_settings) $(route_settings),$(OPENROAD) flow/6_1_groute.tcl)
@@ -132,6 +133,17 @@ picture-route: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) flow/picture_route.tcl > $(LOGS)/picture_route.log 2>&1 || { tail -n 20 $(LOGS)/picture_route.log; exit 1; }
 	@ls -l $(BUILD)/hje_routed.png
+
+# Each scan hop of a database from the clock tree on goes to reports/scan_hops.txt, with its
+# leaves, clock arrivals at FF and hold buffers. Parasitics are estimated from placement unless
+# SCAN_SPEF names an extraction.
+SCAN_REPORT_DB ?= $(BUILD)/6_1_groute.odb
+SCAN_MODE ?= func
+scan-report:
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@SCAN_DB=$(SCAN_REPORT_DB) SCAN_HOPS=$(BUILD)/reports/scan_hops.txt $(OPENROAD) flow/scan_report.tcl > $(LOGS)/scan_report.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/scan_report.log; exit 1; }
+	@grep -v '^\[' $(LOGS)/scan_report.log
 
 # bus plan table, generated into the documents from the routed database
 bus-plan: $(BUILD)/6_final.odb
