@@ -17,7 +17,14 @@ south edge, so engines can be chained along their south edges. ``core_clk``
 enters at the northeast corner, where the chip's clock spine ends. Signal pins
 are on M4 and M5. The block routes signals on M1 to M7 and uses M8 and M9 for
 its power mesh only, so the top level must not route over it on M8 and M9
-except to join that mesh.
+except to join that mesh. The abstract blocks M1 to M7 over the whole outline
+and gives VDD and VSS as pins on the mesh's straps, 2 um wide on an 8 um pitch
+for each net, horizontal on M8 and vertical on M9.
+
+Every signal pin is listed below with its edge, layer and the centre of its
+shape.
+
+.. include:: pins.rst
 
 Clocks
 ------
@@ -40,9 +47,25 @@ Clocks
 
 The block's own tree takes ``core_clk`` from the pin to every register with at
 most 350 ps of insertion delay and 80 ps of skew at SS. On the signed-off
-layout (run 14, ``make clock-check``, extracted) the registers see 312.4 to
-349.0 ps at SS, mean 329.2 ps, and 206.2 to 246.7 ps at FF, mean 225.6 ps.
-The top level balances its spine to the block's published insertion delay.
+layout (run 14, ``make clock-check``, extracted) the 10,241 ``core_clk``
+registers see the latencies below. The top level balances its spine to the
+block's published insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register latency
+     - mean
+     - skew
+   * - SS
+     - 312.4 to 349.0 ps
+     - 329.2 ps
+     - 36.7 ps
+   * - FF
+     - 206.2 to 246.7 ps
+     - 225.6 ps
+     - 40.5 ps
 
 Port budgets
 ------------
@@ -95,6 +118,29 @@ length, because the scan flop has only an inverting output. In ``shift`` both
 clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 and both resets are
 held released. In ``func`` ``scan_en`` and ``scan_mode`` are 0.
 
+The chains of the signed-off layout, traced in the final netlist by the scan
+shift test, are listed below. A chain inverts its data when its length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - scan flops
+     - inverting
+   * - 0, 2, 5, 7, 10, 12
+     - ``core_clk``
+     - 682 each
+     - no
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - ``core_clk``
+     - 683 each
+     - yes
+   * - 15
+     - ``ring_clk``
+     - 161
+     - yes
+
 Power
 -----
 
@@ -112,3 +158,104 @@ The 16 SRAM macros (eight ``fakeram_256x128``, four ``fakeram7_256x32`` and
 four ``fakeregfile_128x64``) have a typical timing view only and ship no GDS,
 so they are black boxes in the block's GDS and every timing figure that rests
 on them is an estimate.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the signed-off layout into
+``build/hje/views``. It only reads the final database and its siblings, and
+remakes no stage. The abstract and the three timing models are committed in
+``views``, and sign-off holds the committed copies to the ones just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - layout
+     - ``hje.gds``
+     - the final GDS, with the SRAM macros as empty cells under their own names
+   * - abstract
+     - ``hje.lef``
+     - outline, signal pins, VDD and VSS on the M8 and M9 straps, M1 to M7 blocked
+   * - timing
+     - ``hje_ss.lib``, ``hje_tt.lib``, ``hje_ff.lib``
+     - mode ``func``, one corner each
+   * - netlist
+     - ``hje.v``, ``hje_pg.v``
+     - without and with supply pins, both without fill, decap and tap cells
+   * - parasitics
+     - ``hje_ss.spef``, ``hje_tt.spef``, ``hje_ff.spef``
+     - one extraction for every corner, since the kit has one set of extraction rules
+   * - constraints
+     - ``hje_func.sdc``, ``hje_shift.sdc``
+     - each mode with the common constraints inlined
+
+Each model is written by ``write_timing_model`` in a session that holds its
+corner alone, from the ``func`` constraints without the board's driver and
+load. The arcs count from the clock pins and include the block's clock tree,
+and each clock pin carries the tree's earliest and latest arrival as clock tree
+paths, listed below. The top level must time the models with propagated clocks, because
+OpenSTA takes the clock tree paths out of the arcs and adds them to the clock's
+latency. The derates of the block's constraints are not in the arcs, so the top
+level's own derates apply. Every output has two clock to output arcs, one for
+the latest and one for the earliest arrival, so that hold at the top level sees
+the shortest path. The resets have setup arcs only, and their bound is set by
+the top level's own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` tree
+     - ``ring_clk`` tree
+   * - SS
+     - 262.2 to 351.8 ps
+     - 54.4 to 83.0 ps
+   * - TT
+     - 206.9 to 283.6 ps
+     - 43.1 to 69.3 ps
+   * - FF
+     - 178.3 to 249.6 ps
+     - 37.0 to 62.7 ps
+
+The figures are those of the rising edge, without derates.
+
+``make views-check`` reads the abstract and each model around one instance of
+the block and holds the slack of every port, for each edge, to the block's own
+at the same corner from the final database and parasitics. Both sides are timed
+under the ``func`` constraints without the board's driver and without derates.
+The check fails at a difference of more than 3 ps. The largest differences of
+run 14 are below. The remaining one is at the outputs, where the model leaves
+out the delay that the top level's load adds on the block's wire from the output
+buffer to the pin.
+``make views-check-bad`` shows a model written with the board's driver and a
+model with one edited arc failing the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup and hold
+     - output setup
+     - output hold
+   * - SS
+     - 0.00 ps
+     - +1.30 ps
+     - -1.29 ps
+   * - TT
+     - 0.00 ps
+     - +1.21 ps
+     - -1.21 ps
+   * - FF
+     - 0.00 ps
+     - +1.20 ps
+     - -1.20 ps
+
+No model is written for ``shift``. Shift timing is closed inside the block by
+sign-off in mode ``shift`` at every corner, and the top level needs only the
+scan port budgets of ``hje_shift.sdc``, 4.0 ns in and out of the 10 ns period.
+A model of ``shift`` written from the kit's Liberty would be wrong, because
+OpenSTA passes no rising edge through a clock gate whose test enable is held at
+1. At SS such a model had clock to output arcs on four of the 156 outputs.

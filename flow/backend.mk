@@ -149,3 +149,109 @@ scan-report:
 bus-plan: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
 	BUS_PLAN_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/bus_plan.tcl > $(LOGS)/bus_plan.log 2>&1 || { tail -n 20 $(LOGS)/bus_plan.log; exit 1; }
+
+# hand-off views, read from the final database and its siblings
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_SOURCES := $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/6_final.v
+VIEWS_COMMITTED := views
+VIEWS_TOLERANCE_PS := 3
+
+.PHONY: views views-publish views-check views-check-block views-check-bad pin-table
+
+# The views name no stage as a prerequisite, so that making them never remakes the layout.
+# Each model is written from constraints without the board's driver and load, because
+# write_timing_model counts the driver into every arc and the load twice into every clock
+# to output.
+views:
+	@for file in $(VIEW_SOURCES); do test -s $$file || { echo "FAIL $$file is missing, make gds first"; exit 1; }; done
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	cp $(BUILD)/6_final.gds $(VIEWS_DIR)/hje.gds
+	cp $(BUILD)/6_final.v $(VIEWS_DIR)/hje.v
+	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/6_final.spef $(VIEWS_DIR)/hje_$$corner.spef; done
+	@for mode in func shift; do \
+	  { echo "# constraints/hje_$$mode.sdc with constraints/hje_common.sdc inlined, written by make views"; \
+	    sed -e '/^source constraints\/hje_common.sdc$$/{r constraints/hje_common.sdc' -e 'd}' constraints/hje_$$mode.sdc; } \
+	    > $(VIEWS_DIR)/hje_$$mode.sdc; \
+	  ! grep -q '^source constraints' $(VIEWS_DIR)/hje_$$mode.sdc || { echo "FAIL hje_$$mode.sdc still sources a file"; exit 1; }; \
+	done
+	@grep -v -e '^set_driving_cell' -e '^set_load' $(VIEWS_DIR)/hje_func.sdc > $(VIEWS_DIR)/hje_func_model.sdc
+	@test $$(( $$(wc -l < $(VIEWS_DIR)/hje_func.sdc) - $$(wc -l < $(VIEWS_DIR)/hje_func_model.sdc) )) -eq 2 \
+	  || { echo "FAIL the model constraints did not lose exactly the driver and the load"; exit 1; }
+	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/abstract.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -n 20 $(LOGS)/views_abstract.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner model, log in $(LOGS)/views_$$corner.log"; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_DIR)/hje_func_model.sdc \
+	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(VIEWS_DIR)
+
+# the committed copies of the abstract and the models, which sign-off holds to the built ones
+views-publish:
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_DIR)/hje.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hje_$(corner).lib) $(VIEWS_COMMITTED)/
+
+# Each model and the abstract are read around one instance of the block, and the slack of
+# every port is held to the block's own at that corner, both under the block's constraints
+# without the board's driver.
+CHECKED_VIEWS ?= $(VIEWS_DIR)
+CHECK_DIR := $(VIEWS_DIR)/check
+VIEWS_CHECK = CHECK_SDC=$(CHECK_DIR)/hje_func_check.sdc CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) $(OPENROAD) flow/views_check.tcl
+
+views-check-block:
+	@test -s $(VIEWS_DIR)/hje_func.sdc || { echo "FAIL no views, make views first"; exit 1; }
+	@mkdir -p $(CHECK_DIR) $(LOGS)
+	@grep -v '^set_driving_cell' $(VIEWS_DIR)/hje_func.sdc > $(CHECK_DIR)/hje_func_check.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEWS_CORNER=$$corner CHECK_SIDE=block CHECK_TABLE=$(CHECK_DIR)/block_$$corner.tsv $(VIEWS_CHECK) \
+	    > $(LOGS)/views_check_block_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_check_block_$$corner.log; exit 1; }; \
+	done
+
+# A warning or an error while the views are read fails the check too.
+define views_check_model
+VIEWS_CORNER=$(1) CHECK_SIDE=model CHECK_TABLE=$(CHECK_DIR)/block_$(1).tsv CHECK_LEF=$(2) CHECK_LIB=$(3) \
+  $(VIEWS_CHECK) > $(4) 2>&1; status=$$?; \
+grep -E '^(ok|FAIL|corner|  (input|output|not compared))' $(4); \
+if grep -E '^\[(WARNING|ERROR)' $(4) | grep -v 'STA-1212'; then echo "FAIL warnings while the views were read"; status=1; fi; \
+test $$status -eq 0
+endef
+
+views-check: views-check-block
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(call views_check_model,$$corner,$(CHECKED_VIEWS)/hje.lef,$(CHECKED_VIEWS)/hje_$$corner.lib,$(LOGS)/views_check_$$corner.log) || status=1; \
+	done; exit $$status
+
+# Two spoiled fast models must fail the check, against the block's timing that views-check
+# wrote: one written from constraints that keep the board's driver, and a copy of the good
+# one with both setup values of op_tvalid 5 ps longer.
+BAD_VIEWS := $(VIEWS_DIR)/bad
+
+views-check-bad:
+	@test -s $(CHECK_DIR)/block_ff.tsv || { echo "FAIL no timing of the block at ff, make views-check first"; exit 1; }
+	@mkdir -p $(BAD_VIEWS)/driver $(BAD_VIEWS)/edited
+	@grep -v '^set_load' $(VIEWS_DIR)/hje_func.sdc > $(BAD_VIEWS)/hje_func_driver.sdc
+	@VIEWS_DIR=$(BAD_VIEWS)/driver VIEWS_CORNER=ff VIEWS_SDC=$(BAD_VIEWS)/hje_func_driver.sdc \
+	  $(OPENROAD) flow/views.tcl > $(LOGS)/views_bad_driver.log 2>&1 || { tail -n 20 $(LOGS)/views_bad_driver.log; exit 1; }
+	@awk '/pin\("op_tvalid"\)/ { port = 1 } port && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && /values\("/ { split($$0, field, "\""); sub(/values\("[^"]*"/, sprintf("values(\"%.5f\"", field[2] + 5)) } \
+	  setup && /^      }$$/ { port = 0; setup = 0 } { print }' $(VIEWS_DIR)/hje_ff.lib > $(BAD_VIEWS)/edited/hje_ff.lib
+	@test $$(diff $(VIEWS_DIR)/hje_ff.lib $(BAD_VIEWS)/edited/hje_ff.lib | grep -c '^>') -eq 2 \
+	  || { echo "FAIL the edited model does not differ in the two setup values of op_tvalid"; exit 1; }
+	@for case in driver edited; do \
+	  if ( $(call views_check_model,ff,$(VIEWS_DIR)/hje.lef,$(BAD_VIEWS)/$$case/hje_ff.lib,$(LOGS)/views_check_bad_$$case.log) ) > /dev/null; then \
+	    echo "FAIL views-check passed the $$case model"; exit 1; fi; \
+	  echo "$$case: $$(grep -c '^FAIL' $(LOGS)/views_check_bad_$$case.log) failures, the first:"; \
+	  grep -m 2 '^FAIL' $(LOGS)/views_check_bad_$$case.log; \
+	done
+	@grep -q '^FAIL op_tvalid setup (rise)' $(LOGS)/views_check_bad_edited.log && grep -q '^FAIL op_tvalid setup (fall)' $(LOGS)/views_check_bad_edited.log \
+	  || { echo "FAIL the edited arc of op_tvalid was not reported"; exit 1; }
+	@test $$(grep -c '^FAIL op_tvalid' $(LOGS)/views_check_bad_edited.log) -eq 2 || { echo "FAIL the edited model failed elsewhere too"; exit 1; }
+	@echo "both spoiled models were rejected, as expected"
+
+# pin table of the integration notes, generated from the final database
+pin-table:
+	@test -s $(BUILD)/6_final.odb || { echo "FAIL $(BUILD)/6_final.odb is missing, make final first"; exit 1; }
+	@mkdir -p $(LOGS)
+	@PIN_TABLE_DB=$(BUILD)/6_final.odb PIN_TABLE_DOC=doc/pins.rst $(OPENROAD) flow/pin_table.tcl > $(LOGS)/pin_table.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/pin_table.log; exit 1; }
+	@grep -E '^(west|south|north|east|written|FAIL)' $(LOGS)/pin_table.log

@@ -19,6 +19,9 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|ok|FAIL|core_clk|[0-9]+ passed)' "build/signoff-run/$name.log" | head -n 60
 }
 
+# hand-off views, which sign-off holds to the committed copies
+step views make views
+
 # the sign-off command, every check of the level
 step signoff signoff run signoff/hje.toml -j 8
 
@@ -26,6 +29,8 @@ step signoff signoff run signoff/hje.toml -j 8
 step clock make clock-check
 step clock-bad make clock-check-bad
 step own-checks make -C tests all DB=build/hje/6_final.odb
+step views-check make views-check CHECKED_VIEWS=views
+step views-check-bad make views-check-bad
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

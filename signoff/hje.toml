@@ -79,3 +79,12 @@ scheme = "qualified"
 from = ["crossing.rdata_q", "crossing.error_q"]
 to = ["crossing.rsp_rdata", "crossing.rsp_error"]
 reason = "core_clk response registers, held from the acknowledge toggle until the next request; ring_clk reads them only on the edge of the synchronised acknowledge toggle"
+
+# hand-off views of the block, committed for the top level and written again by make views
+[[rebuilt]]
+committed = "views/hje.lef"
+built = "build/hje/views/hje.lef"
+
+[[rebuilt]]
+committed = "views/hje_*.lib"
+built = "build/hje/views/hje_*.lib"
