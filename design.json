@@ -52,7 +52,7 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_both,reset_scan",
       "+test=parity"
     ]
   },

@@ -116,7 +116,10 @@ holds the ``ring_clk`` flops and chains 0 to 14 the ``core_clk`` flops. Every
 chain inverts its data an odd or even number of times according to its
 length, because the scan flop has only an inverting output. In ``shift`` both
 clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 and both resets are
-held released. In ``func`` ``scan_en`` and ``scan_mode`` are 0.
+held released. In ``func`` ``scan_en`` and ``scan_mode`` are 0. With
+``scan_mode`` = 1 both resets bypass their synchronizers, so the tester
+releases each one as an input of its own clock domain (Jigsaw-HJE interface,
+section Resets).
 
 The chains of the signed-off layout, traced in the final netlist by the scan
 shift test, are listed below. A chain inverts its data when its length is odd.

@@ -102,7 +102,8 @@ Ports
      - in
      - 1
      - static
-     - scan mode, 0 in functional mode
+     - scan mode, 0 in functional mode, takes both resets straight from
+       their ports
    * - ``scan_in``
      - in
      - 16
@@ -524,6 +525,34 @@ complete frame.
 The first operation may be offered in the first cycle after ``core_rst_n`` is
 released. It transfers once ``op_tready`` rises. A frame may start in the
 first cycle after ``ring_rst_n`` is released.
+
+With ``scan_mode`` = 1 each reset bypasses its synchronizer and acts straight
+from its port, so that a tester controls it directly. It is asserted
+asynchronously as in functional mode, and it is also released without delay.
+The logic of its domain leaves reset at the first rising edge of its clock
+after the port rises, two cycles of that clock sooner than with ``scan_mode``
+= 0. The release is then an input of that clock domain and must meet setup
+and hold to its clock. The minimum lengths are those of the table above.
+Apart from the resets, ``scan_mode`` changes nothing, so with ``scan_en`` = 0
+the block operates as in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while asserted, ``scan_mode`` = 1
+     - after release, ``scan_mode`` = 1
+   * - ``core_rst_n``
+     - as with ``scan_mode`` = 0
+     - the same initialization, and ``op_tready`` rises exactly two
+       ``core_clk`` cycles sooner than with ``scan_mode`` = 0
+   * - ``ring_rst_n``
+     - ``ring_out_frame`` is 0 from the asserting edge on, and a frame held
+       is lost
+     - the node decodes two ``ring_clk`` cycles sooner, so a frame whose
+       first byte arrives at one of the last two rising edges of ``ring_clk``
+       before the release is performed or sent on, where with ``scan_mode``
+       = 0 it is dropped
 
 Parameters
 ----------

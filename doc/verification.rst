@@ -4,10 +4,13 @@ Jigsaw-HJE verification
 Jigsaw-HJE is verified at its ports by one self-checking testbench,
 ``hje_tb``, with a reference model of the table, the hash and the registers
 (``hje_model_pkg``). The bench drives and reads only the ports of the
-Jigsaw-HJE interface, holds ``scan_en`` and ``scan_mode`` at 0, overrides no
-parameter and reaches nothing inside the design. Each of its twelve runs is
-selected by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH
-FAIL`` and the reason at the first failed check.
+Jigsaw-HJE interface, holds ``scan_en`` at 0, overrides no parameter and
+reaches nothing inside the design. ``scan_mode`` is 0 except in the test
+``reset_scan``. A test is selected by ``+test=NAME``, and a run that names
+several tests, separated by commas, runs them in turn. The twelve runs of the
+sign-off cover the thirteen tests, with ``reset_scan`` following
+``reset_both`` in one run. Every run ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the reason at the first failed check.
 
 Testbench
 ---------
@@ -59,7 +62,7 @@ with ``FIGURE`` are taken up by the signoff tool.
    :header-rows: 1
    :widths: 14 58 28
 
-   * - run
+   * - test
      - what it covers
      - figures printed
    * - ``smoke``
@@ -116,11 +119,27 @@ with ``FIGURE`` are taken up by the signoff tool.
      - both resets together with a frame in flight and a beat offered at
        release
      - closing line only
+   * - ``reset_scan``
+     - each reset with ``scan_mode`` = 1 against the same reset with
+       ``scan_mode`` = 0, timed by the rise of ``op_tready`` after a core
+       reset release with a beat offered at release and by reads of ``ID``
+       started from four cycles before to one cycle after a ring reset
+       release, then traffic, registers, the initialize command and a core
+       reset under traffic in scan mode, both resets together and the return
+       to functional mode
+     - cycles to ``op_tready`` and the first frame taken, in both modes
    * - ``parity``
      - injection by an insert and by a delete that rewrites its predecessor,
        ``PARITY`` repeated, ``MATCH`` beats ahead of ``PARITY``, two inserts
        in flight sharing one injection, operations after a failure
      - closing line only
+
+``reset_scan`` follows the Resets section of the interface. It fails unless
+``op_tready`` rises exactly two cycles sooner after a core reset with
+``scan_mode`` = 1, and unless the first read performed is the one whose first
+byte is taken at the first rising edge after the ring reset release with
+``scan_mode`` = 0 and two edges earlier with ``scan_mode`` = 1. Each release
+falls on a falling edge of its clock.
 
 The figures from the signoff run named under Mutants are below.
 
@@ -141,7 +160,7 @@ The figures from the signoff run named under Mutants are below.
      - 1.156
    * - Verilator run time of the twelve runs
      - 40 s
-     - 8.4 s
+     - 10.3 s
 
 Cases of the review and the models
 ----------------------------------
@@ -205,7 +224,12 @@ the command.
 Not checked
 -----------
 
-* Scan shift and capture, since ``scan_en`` and ``scan_mode`` stay at 0.
+* Scan shift and capture, since ``scan_en`` stays at 0. ``scan_mode`` = 1 is
+  run only for its effect on the resets.
+* Setup and hold of a reset release with ``scan_mode`` = 1. The bench
+  releases on a falling edge, and neither timing mode of the block times that
+  path, because the functional mode holds ``scan_mode`` at 0 and the shift
+  mode holds both resets at 1.
 * The cycle-phase race of Design review row S3, which RTL simulation cannot
   reproduce. Only its outcome (rows kept after a ring reset) is checked.
 * A corrupted next pointer or payload parity bit. Only the key parity bit can
@@ -224,14 +248,19 @@ Not checked
 Mutants
 -------
 
-The figures on this page come from ``signoff --only bench,mutants`` at
-commit 9d899a6, with the testbench of this page. 27 of the 30 mutants
-drawn over all modules and 16 of the 20 in control logic were caught. The
-eight mutants that survived the earlier bench are listed below with the
-check that now catches each, or the reason that no check at the ports can.
-Each change was also applied by hand to a copy of the RTL and run with seeds
-1 and 2. Mutant 20 failed ``reset_core`` both times, and the other seven
-passed all twelve runs.
+The figures on this page come from ``signoff run signoff/hje.toml --only
+bench,mutants`` at the commit of this page, with the testbench of this page.
+28 of the 30 mutants drawn over all modules and 16 of the 20 in control logic
+were caught. The eight mutants that survived earlier benches are listed below
+with the check that catches each, or the reason that no check at the ports
+can. Each change was also applied by hand to a copy of the RTL and run with
+``+seed=1`` and ``+seed=2``. Mutant 20 failed ``reset_core`` and mutant 22
+failed ``reset_scan`` both times. The other six passed all twelve runs, with
+mutants 101 and 103 applied together in one copy, and all of them but mutant
+99 closed every run with the same operations, result beats and core cycles as
+the RTL. Another draw, made by the same command with ``--seed 1``, caught 27
+of 30 and 18 of 20. Its survivors (numbers 2, 7, 18, 97 and 100 of that draw)
+are not examined here.
 
 .. list-table::
    :header-rows: 1
@@ -243,16 +272,22 @@ passed all twelve runs.
    * - 10
      - ``hash.out_bucket[2]`` inverted
      - Not visible. Every operation's bucket index is XORed with 4 in the
-       same register, which only renumbers the buckets. Pairs of buckets in
-       one head word and in one head bank stay together, and the interface
-       shows only which keys share a bucket.
+       one register that all its users read, which only renumbers the
+       buckets. An index is used only to choose the head bank (bits 1:0), as
+       the address of the head word (bits 9:2) and its half (bit 10), and in
+       tests for equality. The initialization clears every head word alike,
+       and an XOR with a constant keeps every relation between buckets, so
+       the ports change in no cycle. The interface shows only which keys
+       share a bucket.
    * - 19
      - clock of ``scoreboard.g_entry[8]`` inverted at its gate
      - Not visible. The entry's flops take on the falling edge the same
        bucket and predecessor that they would take on the next rising edge,
        because their data and their gate enable come only from ``core_clk``
-       registers. Nothing reads the entry before that rising edge makes it
-       busy. This is a half-cycle timing path for static timing analysis.
+       registers. The entry is loaded only while its context is free, and
+       the bucket compare, the head requests and the wait for the
+       predecessor read it only while the context is busy, which starts at
+       that rising edge. This is a half-cycle timing path for static timing analysis.
    * - 20
      - ``crossing.ack_toggle_sync.capture`` inverted
      - Caught by ``reset_core`` (reads cut by a second core reset). After a
@@ -263,23 +298,39 @@ passed all twelve runs.
        without an error, where the interface requires a failed access.
    * - 22
      - ``core_reset.scan_mode`` stuck at 0
-     - Not visible. The change only removes the reset bypass of scan mode,
-       and ``scan_mode`` is 0 in functional mode.
+     - Caught by ``reset_scan`` (core reset with ``scan_mode`` = 1). Without
+       the bypass, ``op_tready`` rises 260 cycles after a core reset release
+       with ``scan_mode`` = 1, as it does with ``scan_mode`` = 0, where the
+       Resets section of the interface requires two cycles fewer.
    * - 99
      - ``lane_one_first ^ conflict`` inverted
-     - Not visible. Only which of two requests to one slot bank goes first
-       changes. The interface says that sharing a bank or a lane has no
-       effect on any result, and leaves the order between buckets free.
+     - Not visible against the interface. The lanes then swap priority in
+       every cycle without a conflict and keep it through a conflict, so
+       only which of two requests to one slot bank goes first changes. The
+       two requests always come from operations on different buckets, since
+       an operation waits for the one before it on its bucket. The ports do
+       show other cycles for the results, but the interface says that
+       sharing a bank or a lane has no effect on any result, leaves the
+       order between buckets free, and bounds latency only in an idle block,
+       where no two requests meet. The workload run measured 1.149 and 1.168
+       cycles an operation with ``+seed=1`` and ``+seed=2``, against 1.156
+       and 1.163 without the change, both within the bound of 2.0.
    * - 101
      - ``!rst_n`` stuck at 1 in the enable of ``regs.counters[0]``
-     - Not visible. The counter's gate stays open, and it adds 0 in cycles
-       without an event, so only power changes.
+     - Not visible. The counter's gate stays open, so its register is loaded
+       in every cycle, with its own value plus an increment of 0 in cycles
+       without an event. It holds the same value in every cycle, and only
+       power changes.
    * - 103
      - ``increment[i] != 2'd0`` stuck at 1 in the enable of
        ``regs.counters[2]``
      - Not visible, for the same reason as mutant 101.
    * - 104
      - ``status == STATUS_PARITY`` stuck at 0 in ``walker.hold`` of context 0
-     - Not visible. After a parity failure the context goes through
-       ``BEAT_FINAL`` and ``RETIRE`` to ``IDLE``, none of which reads
-       ``hold``, and the next operation loaded into the context clears it.
+     - Not visible. The clear is reached only in ``BEAT_EARLY``, by a probe
+       that held a match when its walk met a parity failure, and the next
+       state is then always ``BEAT_FINAL``. The context goes on through
+       ``RETIRE`` to ``IDLE``, and ``hold`` is read only in ``SLOT_WAIT``,
+       which it reaches again only after the next operation loaded into the
+       context has cleared it. In an idle block every operation runs in
+       context 0, so the ``parity`` run meets this case there.

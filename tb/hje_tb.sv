@@ -22,6 +22,7 @@ module hje_tb;
   logic         ring_in_frame = 0;
   wire  [7:0]   ring_out_data;
   wire          ring_out_frame;
+  logic         scan_mode = 0;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
@@ -42,7 +43,7 @@ module hje_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -2029,6 +2030,154 @@ module hje_tb;
     end
   endtask
 
+  // scan mode
+  // core reset with scan_mode set while the reset is asserted, giving the cycles to op_tready
+  task automatic core_reset_in_mode(bit mode, output longint cycles);
+    int seq;
+    bit [63:0] key = fresh_key();
+    wait_idle();
+    @(negedge core_clk);
+    #(0.01 + 0.001 * random_below(1200));
+    assert_core_reset();
+    scan_mode = mode;
+    release_core_reset(32);
+    op_queue.push_back(new_op(OP_PROBE, key, 48'h0));
+    op_tvalid = 1;
+    op_tdata = op_queue[0];
+    seq = ops.size();
+    wait_ready_after_reset();
+    cycles = ready_rise_cycle - core_release_cycle;
+    wait_idle();
+    if (ops[seq].accept_cycle != ready_rise_cycle)
+      fail($sformatf("beat offered at core reset release with scan_mode = %0d was not taken when op_tready rose", mode));
+    if (status_of(seq) != ST_MISS) fail($sformatf("table not empty after core reset with scan_mode = %0d", mode));
+  endtask
+
+  // a read of ID whose first byte is driven lag ring cycles after the ring reset release
+  task automatic frame_across_ring_release(bit mode, int lag, output bit taken);
+    bit [7:0] control = {5'(random32()), 3'b000};
+    bit [31:0] data = random32();
+    bit [31:0] value;
+    bit error;
+    frame_t reply;
+    @(negedge ring_clk);
+    assert_ring_reset();
+    scan_mode = mode;
+    fork
+      release_ring_reset(8);
+      begin
+        repeat (8 + lag) @(negedge ring_clk);
+        ring_send(frame_bytes(8'h00, control, REG_ID, data), 1);
+      end
+    join
+    ring_wait_reply(100, reply, taken);
+    if (taken) begin
+      check_reply(control, REG_ID, data, reply, value, error);
+      if (error || value != model.idle_value(REG_ID))
+        fail($sformatf("read of ID across a ring reset release with scan_mode = %0d answered %08h, error %0d", mode,
+                       value, error));
+    end
+    ring_quiet(10);
+  endtask
+
+  task automatic test_reset_scan();
+    longint functional_cycles, scan_cycles;
+    bit taken;
+    int first_taken[2];
+    ready_percent = 100;
+    stall_percent = 0;
+
+    // core reset, released directly from the pin
+    for (int round = 0; round < 3; round++) begin
+      core_reset_in_mode(0, functional_cycles);
+      core_reset_in_mode(1, scan_cycles);
+      $display("op_tready rose %0d cycles after core reset release, %0d with scan_mode = 1", functional_cycles,
+               scan_cycles);
+      if (scan_cycles != functional_cycles - 2)
+        fail($sformatf("op_tready rose %0d cycles after core reset release with scan_mode = 1, %0d with scan_mode = 0",
+                       scan_cycles, functional_cycles));
+    end
+
+    // scan_mode = 1 changes nothing else
+    make_pool(6, 3);
+    traffic_stop = 0;
+    ready_percent = 60;
+    random_traffic(300, 3);
+    wait_idle();
+    check_idle_registers();
+    write_reg(REG_SEED, random32());
+    write_reg(REG_CONTROL, 32'h1);
+    settle(600);
+    model.initialize();
+    check_idle_registers();
+
+    // core reset under traffic in scan mode
+    traffic_stop = 0;
+    make_pool(6, 3);
+    fork
+      random_traffic(100000, 2);
+      begin
+        settle(200 + random_below(400));
+        while (op_queue.size() == 0) @(negedge core_clk);
+        #(0.01 + 0.001 * random_below(500));
+        traffic_stop = 1;
+        assert_core_reset();
+      end
+    join
+    release_core_reset(32);
+    wait_ready_after_reset();
+    foreach (pool_keys[index]) void'(issue(OP_PROBE, pool_keys[index], 48'h0));
+    wait_idle();
+    check_idle_registers();
+
+    // ring reset, released directly from the pin
+    foreach (first_taken[mode]) begin
+      first_taken[mode] = 99;
+      for (int lag = -4; lag <= 1; lag++) begin
+        frame_across_ring_release(mode, lag, taken);
+        if (taken && first_taken[mode] == 99) first_taken[mode] = lag;
+        if (!taken && first_taken[mode] != 99)
+          fail($sformatf("frame starting %0d ring cycles from the ring reset release with scan_mode = %0d was dropped, %s",
+                         lag, mode, "an earlier one was taken"));
+      end
+    end
+    $display("first frame taken %0d ring cycles from the ring reset release, %0d with scan_mode = 1", first_taken[0],
+             first_taken[1]);
+    if (first_taken[0] != 0) fail($sformatf("first frame taken %0d ring cycles from the ring reset release", first_taken[0]));
+    if (first_taken[1] != -2)
+      fail($sformatf("first frame taken %0d ring cycles from the ring reset release with scan_mode = 1, expected -2",
+                     first_taken[1]));
+
+    // both resets together in scan mode
+    fork
+      begin
+        @(negedge ring_clk);
+        assert_ring_reset();
+        release_ring_reset(4);
+      end
+      begin
+        @(negedge core_clk);
+        assert_core_reset();
+        release_core_reset(32);
+        wait_ready_after_reset();
+      end
+    join
+    ring_quiet(10);
+    check_idle_registers();
+    expect_op(OP_PROBE, fresh_key(), 48'h0, ST_MISS);
+
+    // back to functional mode
+    @(negedge core_clk);
+    assert_core_reset();
+    scan_mode = 0;
+    release_core_reset(32);
+    wait_ready_after_reset();
+    if (ready_rise_cycle - core_release_cycle != functional_cycles)
+      fail($sformatf("op_tready rose %0d cycles after core reset release back in functional mode, %0d before",
+                     ready_rise_cycle - core_release_cycle, functional_cycles));
+    check_idle_registers();
+  endtask
+
   // parity
   task automatic test_parity();
     int bucket_index = random_below(NUM_BUCKETS);
@@ -2130,109 +2279,107 @@ module hje_tb;
     check_idle_registers();
   endtask
 
-  // one initial block a test, so that each compiles as its own routine
+  // one process a test, so that each compiles as its own routine
   event test_start;
   event test_done;
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "smoke") begin
       test_smoke();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "latency") begin
       test_latency();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "workload") begin
       test_workload();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "hazard") begin
       test_hazard();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "delete") begin
       test_delete();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "full") begin
       test_full();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "backpressure") begin
       test_backpressure();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "ring") begin
       test_ring();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "reset_core") begin
       test_reset_core();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "reset_ring") begin
       test_reset_ring();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "reset_both") begin
       test_reset_both();
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
+  always @(test_start) begin
     if (test_name == "parity") begin
       test_parity();
       -> test_done;
     end
   end
 
+  always @(test_start) begin
+    if (test_name == "reset_scan") begin
+      test_reset_scan();
+      -> test_done;
+    end
+  end
+
   // run
+  string test_list[$];
+
   initial begin
     string message;
+    int start = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
     ring_trace = $test$plusargs("ring_trace");
@@ -2245,12 +2392,25 @@ module hje_tb;
     $display("test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns", test_name, seed_value, core_period,
              2.0 * ring_half);
 
-    case (test_name)
-      "workload": watchdog_limit = 60000;
-      "full":     watchdog_limit = 120000;
-      "ring", "reset_ring": watchdog_limit = 300000;
-      default:    watchdog_limit = 150000;
-    endcase
+    // tests named together, as in +test=reset_both,reset_scan, run in turn
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_list.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+
+    watchdog_limit = 0;
+    foreach (test_list[index]) begin
+      if (!(test_list[index] inside {"smoke", "latency", "workload", "hazard", "delete", "full", "backpressure", "ring",
+                                     "reset_core", "reset_ring", "reset_both", "parity", "reset_scan"}))
+        fail($sformatf("unknown test %s", test_list[index]));
+      case (test_list[index])
+        "workload": watchdog_limit += 60000;
+        "full":     watchdog_limit += 120000;
+        "ring", "reset_ring": watchdog_limit += 300000;
+        default:    watchdog_limit += 150000;
+      endcase
+    end
 
     #0.1;
     core_rst_n = 0;
@@ -2262,9 +2422,13 @@ module hje_tb;
     wait_ready_after_reset();
     $display("op_tready rose %0d cycles after core reset release", ready_rise_cycle - core_release_cycle);
 
-    if (!(test_name inside {"smoke", "latency", "workload", "hazard", "delete", "full", "backpressure", "ring", "reset_core", "reset_ring", "reset_both", "parity"})) fail($sformatf("unknown test %s", test_name));
-    -> test_start;
-    @(test_done);
+    foreach (test_list[index]) begin
+      test_name = test_list[index];
+      -> test_start;
+      @(test_done);
+      wait_idle();
+      settle(10);
+    end
 
     wait_idle();
     settle(100);
