@@ -364,6 +364,19 @@ other fifteen. The reset synchronizers' asynchronous flops are left out, and
 synchronizer's first stage. Clock gates take ``scan_en`` as their test
 enable.
 
+The clock-tree stage takes the chains apart before its first repair and
+stitches them again once the tree is balanced. The flops are listed in the
+order of a walk down the tree from each clock port, so that the flops of one
+leaf follow each other, and a hop between leaves stays below the deepest
+tree net that both share. Within a net, the later branches are taken first,
+so that a hop between branches launches from the later clock. Within a leaf,
+each flop is followed by the nearest one left. The core walk is cut into
+fifteen runs that differ in length by at most one flop, and the runs go to
+the core chains west to east by their centre, as the scan pins are placed.
+Note that a hold check between flops on different leaves carries the early
+and late derates of both clock paths below their shared net, 10 to 40 ps at
+FF, while within a leaf pessimism removal takes nearly all of it back.
+
 ``scan_en`` reaches about 11,200 pins and ``scan_mode`` a few. Both are
 constant in each sign-off mode, so only their slew is judged. The clock-tree
 stage builds their trees once the clock gates are split: leaves of at most 24
