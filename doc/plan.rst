@@ -308,8 +308,10 @@ review or a failing test.
    * - scoreboard, contexts, lane issue, egress
      - band under the head and free-list columns and S0 to S2, about
        7,500 um2
-   * - bus spine, stations, bank lane muxes, hold cells
+   * - bus spine, request stations, bank lane muxes, hold cells
      - band under S2 to S7, north half, at the foot of each channel
+   * - return stations
+     - placed for timing, between their bank's read pins and the lane muxes
    * - ring node, registers, crossing
      - south-east corner, beside the ring pins
 
@@ -320,6 +322,18 @@ end, next to the spine. The channels hold no cells, so the 267 pin nets of a
 slot bank (about 60% of its tracks) climb the channel unhindered. The request
 and return buses of each lane run east along the spine under the banks and
 may use M5 to M7 over the macros, which block only M1 to M4.
+
+The return stations are not held at the channel foot. A bank's read data pins
+sit 47 to 84 um up its west edge, and the segment from the bank to its station
+has far more slack than the segment from the station to the lane return
+register. In run 14 at SS the first has at least 810 ps in every bank and the
+second as little as 309 ps (S0), so the timing-driven placer puts each station
+beside the first gate of its lane muxes, toward the lane return registers, and
+up to 220 um from its channel foot. About a quarter of the stations (245 of
+1,024) take the free rows beside the macro row at the height of their pin,
+west of the head columns or east of S7. Fencing the stations at the foot alone
+lengthens the segment with the least slack, so they are moved there only
+together with the lane muxes and the lane return registers.
 
 Pins
 ----

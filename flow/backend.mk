@@ -145,10 +145,13 @@ scan-report:
 	  || { tail -n 20 $(LOGS)/scan_report.log; exit 1; }
 	@grep -v '^\[' $(LOGS)/scan_report.log
 
-# bus plan table, generated into the documents from the routed database
-bus-plan: $(BUILD)/6_final.odb
+# bus plan table, generated into the documents from the routed database, or from another
+# run's database and its SPEF (BUS_PLAN_DB, BUS_PLAN_SPEF, and BUS_PLAN_DOC for the table)
+BUS_PLAN_DB ?= $(BUILD)/6_final.odb
+BUS_PLAN_SPEF ?= $(wildcard $(BUS_PLAN_DB:.odb=.spef))
+bus-plan: $(BUS_PLAN_DB)
 	@mkdir -p $(LOGS)
-	BUS_PLAN_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/bus_plan.tcl > $(LOGS)/bus_plan.log 2>&1 || { tail -n 20 $(LOGS)/bus_plan.log; exit 1; }
+	$(OPENROAD) flow/bus_plan.tcl > $(LOGS)/bus_plan.log 2>&1 || { tail -n 20 $(LOGS)/bus_plan.log; exit 1; }
 
 # hand-off views, read from the final database and its siblings
 VIEWS_DIR := $(BUILD)/views

@@ -178,16 +178,30 @@ foreach iterm [$clock_root getITerms] {
 read_sdc constraints/hje_func.sdc
 
 # parasitics
+# A routed database is read with the SPEF that its run wrote, when one is given, so that the
+# slack matches that run's reports. Without one it is extracted here.
+set spef_file [expr {[info exists ::env(BUS_PLAN_SPEF)] ? $::env(BUS_PLAN_SPEF) : ""}]
+if {$spef_file ne "" && $wiring ne "detailed"} {
+  fail "$spef_file given for a database with $wiring wiring"
+}
+if {$spef_file ne "" && ![file exists $spef_file]} {
+  fail "no parasitics $spef_file"
+}
 switch $wiring {
   detailed {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set spef [file tempfile spef_path]
-    close $spef
-    write_spef $spef_path
-    read_spef $spef_path
-    file delete $spef_path
-    set parasitics "parasitics extracted from the detailed routing"
+    if {$spef_file ne ""} {
+      read_spef $spef_file
+      set parasitics "parasitics read from ``$spef_file``"
+    } else {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+      set spef [file tempfile spef_path]
+      close $spef
+      write_spef $spef_path
+      read_spef $spef_path
+      file delete $spef_path
+      set parasitics "parasitics extracted from the detailed routing"
+    }
   }
   global {
     estimate_parasitics -global_routing
@@ -296,7 +310,17 @@ set buses [list \
       {reg {{^return_word\[(\d+)\]$} 0 127}} \
     "return station to lane 1 return register" \
       {reg {{^slot_xbar\.bank_word\[}}} \
-      {reg {{^return_word\[(\d+)\]$} 128 255}}] \
+      {reg {{^return_word\[(\d+)\]$} 128 255}} \
+    "lane 0 return register to contexts" \
+      {reg {{^return_word\[(\d+)\]$} 0 127}} \
+      {any} \
+    "lane 1 return register to contexts" \
+      {reg {{^return_word\[(\d+)\]$} 128 255}} \
+      {any}] \
+  "result" [list \
+    "context beat to egress queue" \
+      {reg {{^beat_data\[}}} \
+      {reg {{^egress\.}}}] \
   "head request" [list \
     "contexts to head bank register" \
       {any} \
