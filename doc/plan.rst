@@ -278,6 +278,22 @@ run 13b the latest registers sat behind gates at the west end of the trunk,
 at 354.2 ps of insertion at SS; with every gate in SLVT, run 14 read 349.0 ps
 (run record "Run 14", section Swap stage).
 
+Run 14's latest register at SS (``egress.entry[313]``, 349.0 ps, extracted)
+took 230.5 ps to the output of its tap buffer, 52.4 ps in the tree above its
+leaf and 66.1 ps in the leaf buffer, the clock gate and the wire to the flop,
+against budgets of 150, 100 and 100 ps. The trunk is therefore the part over
+budget. Of its 209.4 ps to the last spine repeater, 67 ps is wire and 142 ps
+is the eight BUFx12f stages of 17 to 25 ps each. Their spans of 49 to 64 um
+are close to the best spacing for that buffer at minimum width, and BUFx16f
+and BUFx24 are slower than BUFx12f at the trunk's loads of 15 to 25 fF
+(Liberty at SS), so the margin has to come from fewer stages. Run 20 left out
+the spine's last repeater, which drove only the west tap 12 um away, and the
+tree builder's root buffer below each tap, built the clock gates in SLVT, fed
+each macro's clock buffer from a buffer of its own and split leaves wider than
+their cluster. It read the latest register 40 to 47 ps earlier than run 14 at
+the clock tree and at global route (run record "Run 20"), but it has not been
+routed, and the flow keeps the structure described above.
+
 Floorplan
 ---------
 
