@@ -160,13 +160,22 @@ VIEW_SOURCES := $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds 
 VIEWS_COMMITTED := views
 VIEWS_TOLERANCE_PS := 3
 
-.PHONY: views views-publish views-check views-check-block views-check-bad pin-table
+.PHONY: views views-write views-publish views-check views-check-block views-check-bad pin-table
 
-# The views name no stage as a prerequisite, so that making them never remakes the layout.
+# The views name no stage as a prerequisite, so that making them never remakes the layout,
+# and they are written again only when the digest of the final database, the scripts and
+# the constraints changes.
+VIEW_INPUTS := $(VIEW_SOURCES) flow/views.tcl flow/abstract.tcl flow/load_one_corner.tcl \
+  constraints/hje_func.sdc constraints/hje_shift.sdc constraints/hje_common.sdc
+views: $(VIEWS_DIR)/hje_ff.lib
+
+$(VIEWS_DIR)/hje_ff.lib: FORCE
+	$(call stage,views,$(VIEW_INPUTS),PLATFORM_DIR MAIN_VT EXTRA_VT MACRO_CELLS VIEW_CORNERS,$(MAKE) --no-print-directory views-write)
+
 # Each model is written from constraints without the board's driver and load, because
 # write_timing_model counts the driver into every arc and the load twice into every clock
 # to output.
-views:
+views-write:
 	@for file in $(VIEW_SOURCES); do test -s $$file || { echo "FAIL $$file is missing, make gds first"; exit 1; }; done
 	@mkdir -p $(VIEWS_DIR) $(LOGS)
 	cp $(BUILD)/6_final.gds $(VIEWS_DIR)/hje.gds
