@@ -516,5 +516,32 @@ foreach row [linsert $rows 0 $header] {
     set marker " "
   }
 }
+puts $out ""
+
+# cycle bounds, from the bench figures that sign-off recorded
+set figures [dict create]
+set record [open runs/signoff.csv]
+foreach line [split [read $record] \n] {
+  set fields [split $line ,]
+  if {[llength $fields] == 3} {
+    dict set figures [lindex $fields 1] [lindex $fields 2]
+  }
+}
+close $record
+foreach figure {bench_probe_latency_cycles bench_link_latency_cycles} {
+  if {![dict exists $figures $figure]} {
+    fail "runs/signoff.csv has no $figure"
+  }
+}
+puts $out "Cycle bounds"
+puts $out "------------"
+puts $out ""
+paragraph $out [concat \
+  "The buses above carry the probe path, whose cycle bounds are measured at the ports by the" \
+  "testbench's ``latency`` run in an idle block. A probe whose first row matches returns its" \
+  "last result beat [dict get $figures bench_probe_latency_cycles] cycles after the operation transfers," \
+  "against a bound of 15, and each further row of the chain adds" \
+  "[dict get $figures bench_link_latency_cycles] cycles, against a bound of 9. The figures are" \
+  "those that sign-off recorded in ``runs/signoff.csv``."]
 close $out
 puts "wrote $document from $database ($wiring wiring, $parasitics, $clocks)"
