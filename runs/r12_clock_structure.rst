@@ -1,5 +1,5 @@
-Run 20: fewer clock stages, to global route
-===========================================
+Runs 20 and 22: fewer clock stages, to global route
+===================================================
 
 Run 14's clock passed its insertion limit by 1.0 ps (349.0 ps at SS against
 350 ps) and its clock slew by 0.6 ps (59.4 ps at TT against 60 ps). Run 20
@@ -131,6 +131,34 @@ Run 14's extracted maximum (349.0 ps) was about 6 ps under its clock-tree
 estimate and 20 ps under its global-route estimate once the gate swap is
 taken out, which puts run 20's tree at about 307 to 314 ps at SS after routing.
 
+Run 22: with the scan re-stitch
+-------------------------------
+
+Run 22 applied the patch over commit 401099b, whose clock-tree stage also
+stitches the scan chains again in tree order, and ran ``5_cts`` and
+``6_1_groute`` on run 18's placed database (the same stage inputs). Against
+run 18's own stages, which have the re-stitch but not the patch, the stage
+logs read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage logs)
+     - run 18
+     - run 22
+   * - hold buffers inserted at the clock tree
+     - 1,016
+     - 935
+   * - hold buffers inserted at global route
+     - 317
+     - 212
+   * - setup WNS at global route, before / after repair (ps)
+     - -53.9 / -9.2
+     - -50.1 / +13.5
+   * - hold WNS after repair (ps)
+     - +10.0
+     - +5.2
+
 Left unchecked
 --------------
 
@@ -144,4 +172,4 @@ Left unchecked
   register mean at SS, against the planned 50 ps.
 - A wider trunk or a higher trunk layer was not tried, since the balance works
   on estimates that do not see the non-default rule.
-- The combination with the scan re-stitch of run 17 was not run.
+- Run 22's insertion delay was not measured, and neither run was routed.
