@@ -22,8 +22,8 @@ step() {
 # hand-off views, which sign-off holds to the committed copies
 step views make views
 
-# the sign-off command, every check of the level
-step signoff signoff run signoff/hje.toml -j 8
+# the sign-off command, every check of the level (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+step signoff signoff run signoff/hje.toml -j 8 ${SIGNOFF_ARGS:-}
 
 # own checks on the final layout and netlist
 step clock make clock-check
