@@ -158,3 +158,83 @@ clocks and placement parasitics, so hold is not judged there.
      - 0 (sampled)
      - 9,818 um2
      - r08_metal_eco
+   * - 15
+     - 9ec3af4, clean clone
+     - global route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - r09_clean_rebuild
+   * - 16
+     - cb0b22b, clean clone
+     - metal ECO (stopped at DRT-1231)
+     - -25.9 (ECO stage, routed)
+     - not judged
+     - +5.0 (ECO stage, routed)
+     - 0
+     - not run
+     - not judged
+     - r09_clean_rebuild
+   * - 17
+     - run 14 to 4_3_dplace, then cb5f737
+     - global route
+     - -2.3 (global route)
+     - not judged
+     - +9.5
+     - 0
+     - not run
+     - 9,287 um2
+     - r10_scan_order
+   * - 18
+     - cb5f737, clean clone
+     - GDS, whole sign-off, electrical open
+     - +13.5 (signoff)
+     - 0
+     - +8.2 (signoff, FF)
+     - 0
+     - 0 (sampled)
+     - 9,295 um2
+     - r09_clean_rebuild
+   * - 19
+     - run 14 to 3_pdn, fence trial on 9ec3af4
+     - global route
+     - -44.9 (global route)
+     - -280.4
+     - not judged
+     - 0
+     - not run
+     - 9,320 um2
+     - r11_return_stations
+   * - 20
+     - run 14 to 4_3_dplace, patch on 9ec3af4
+     - global route
+     - -49.9 (global route)
+     - not judged
+     - +5.9
+     - 0
+     - not run
+     - 9,543 um2
+     - r12_clock_structure
+   * - 21
+     - run 14's routed database, patch on 9ec3af4
+     - ECO stage up to legalisation
+     - +6.0 (ECO stage)
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - not judged
+     - r13_eco_view
+   * - 22
+     - run 18 to 4_3_dplace, run 20's patch on 401099b
+     - global route
+     - +13.5 (global route)
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - not judged
+     - r12_clock_structure
