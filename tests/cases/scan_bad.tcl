@@ -52,22 +52,31 @@ reconnect $flop SI $low
 write_db $output/chain_cut.odb
 reconnect $flop SI $cut_from
 
-# chain 9 emptied, its output taken straight from its input: the port buffer of scan_out[9]
-# is fed from the net into the chain's first SI, which comes from the scan_in[9] buffer
+# chain 9 emptied, its output taken from the net into the chain's first SI, which comes from
+# the scan_in[9] buffer: through the port buffer where the port has one, else straight
 set out [$block findBTerm "scan_out\[9\]"]
-set out_buffer ""
+set first [[[lindex [chain 9] 0] findITerm SI] getNet]
+set feed NULL
 foreach iterm [[$out getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
-    set out_buffer [$iterm getInst]
+    set feed [[$iterm getInst] findITerm A]
   }
 }
-set feed [$out_buffer findITerm A]
-set last [$feed getNet]
-$feed disconnect
-$feed connect [[[lindex [chain 9] 0] findITerm SI] getNet]
-write_db $output/chain_empty.odb
-$feed disconnect
-$feed connect $last
+if {$feed ne "NULL"} {
+  set last [$feed getNet]
+  $feed disconnect
+  $feed connect $first
+  write_db $output/chain_empty.odb
+  $feed disconnect
+  $feed connect $last
+} else {
+  set last [$out getNet]
+  $out disconnect
+  $out connect $first
+  write_db $output/chain_empty.odb
+  $out disconnect
+  $out connect $last
+}
 
 # chain 7 with one flop whose scan enable is held low, so it captures its data input
 set flop [lindex [chain 7] 199]
