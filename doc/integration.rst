@@ -47,7 +47,7 @@ Clocks
 
 The block's own tree takes ``core_clk`` from the pin to every register with at
 most 350 ps of insertion delay and 80 ps of skew at SS. On the signed-off
-layout (run 14, ``make clock-check``, extracted) the 10,241 ``core_clk``
+layout (run 18, ``make clock-check``, extracted) the 10,241 ``core_clk``
 registers see the latencies below. The top level balances its spine to the
 block's published insertion delay.
 
@@ -59,13 +59,13 @@ block's published insertion delay.
      - mean
      - skew
    * - SS
-     - 312.4 to 349.0 ps
-     - 329.2 ps
-     - 36.7 ps
+     - 310.4 to 342.4 ps
+     - 326.2 ps
+     - 32.0 ps
    * - FF
-     - 206.2 to 246.7 ps
-     - 225.6 ps
-     - 40.5 ps
+     - 206.0 to 241.2 ps
+     - 223.3 ps
+     - 35.2 ps
 
 Port budgets
 ------------
@@ -131,11 +131,11 @@ shift test, are listed below. A chain inverts its data when its length is odd.
      - clock
      - scan flops
      - inverting
-   * - 0, 2, 5, 7, 10, 12
+   * - 0, 3, 5, 7, 10, 12
      - ``core_clk``
      - 682 each
      - no
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 1, 2, 4, 6, 8, 9, 11, 13, 14
      - ``core_clk``
      - 683 each
      - yes
@@ -223,16 +223,19 @@ the top level's own constraints.
      - 178.3 to 249.6 ps
      - 37.0 to 62.7 ps
 
-The figures are those of the rising edge, without derates.
+The figures are those of the rising edge, without derates, in the models of
+run 14; the committed models of run 18 carry their own.
 
 ``make views-check`` reads the abstract and each model around one instance of
 the block and holds the slack of every port, for each edge, to the block's own
 at the same corner from the final database and parasitics. Both sides are timed
 under the ``func`` constraints without the board's driver and without derates.
-The check fails at a difference of more than 3 ps. The largest differences of
-run 14 are below. The remaining one is at the outputs, where the model leaves
-out the delay that the top level's load adds on the block's wire from the output
-buffer to the pin.
+The check fails at a difference of more than 3 ps. The remaining difference is
+at the outputs, where the model leaves out the delay that the top level's load
+adds on the block's wire from the output buffer to the pin. In run 18 the 16
+``scan_out`` ports have no port buffer, so that wire runs from the last flop
+of each chain, and the check fails on them. The largest differences are below,
+for the ``scan_out`` ports and for the other outputs.
 ``make views-check-bad`` shows a model written with the board's driver and a
 model with one edited arc failing the check.
 
@@ -241,20 +244,20 @@ model with one edited arc failing the check.
 
    * - corner
      - input setup and hold
-     - output setup
-     - output hold
+     - outputs other than ``scan_out``, setup and hold
+     - ``scan_out``, setup and hold
    * - SS
      - 0.00 ps
-     - +1.30 ps
-     - -1.29 ps
+     - within 3 ps
+     - +5.40 ps and -5.37 ps (``scan_out[12]``)
    * - TT
      - 0.00 ps
-     - +1.21 ps
-     - -1.21 ps
+     - within 3 ps
+     - +4.81 ps and -4.76 ps
    * - FF
      - 0.00 ps
-     - +1.20 ps
-     - -1.20 ps
+     - within 3 ps
+     - +4.53 ps and -4.49 ps
 
 No model is written for ``shift``. Shift timing is closed inside the block by
 sign-off in mode ``shift`` at every corner, and the top level needs only the

@@ -107,8 +107,7 @@ The electrical misses are the pin that the swap stage reported
 served only them, the port buffers among them, and connects each chain's
 last flop straight to its port. Run 17 did not run sign-off, so it did not
 show this. Both misses stand in ``signoff/pending``, with which the same
-database read @@OPENVERDICT@@ (``signoff run signoff/hje.toml -j 8``, at the
-commit that records this run).
+database read "SIGNOFF OPEN hje (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults" (``signoff run signoff/hje.toml -j 8`` at commit 505848e).
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +135,7 @@ commit that records this run).
      - 9,294.7
    * - cells in the final database
      - 62,391
-     - @@CELLS@@
+     - 55,571
    * - wire length (um)
      - 759,415
      - 741,776
@@ -148,7 +147,7 @@ commit that records this run).
      - 57.0
    * - ``core_clk`` insertion at SS, ``make clock-check`` (ps)
      - 312.4 to 349.0
-     - @@INS@@
+     - 310.4 to 342.4
    * - IR drop, VDD / VSS
      - 1.94% / 2.42%
      - 1.95% / 2.23%
@@ -172,7 +171,25 @@ distinct windows, all clean. Further draws add fewer new windows each time.
 Own checks
 ----------
 
-@@OWN@@
+Run at commit 505848e on run 18's final database, with ``make -o
+build/hje/6_final.odb`` where a target names it:
+
+- ``make clock-check``: ``core_clk`` at SS 310.4 to 342.4 ps, mean 326.2 ps,
+  skew 32.0 ps; at FF 206.0 to 241.2 ps, skew 35.2 ps. ``make
+  clock-check-bad`` failed its 5 ps limit, as it should.
+- ``make -C tests all``: scan shift passed, 783 bits through every chain;
+  four-state reset and Vt mix (SLVT 7.360% of 55,571 cells) passed, and each
+  bad case was rejected. The scan bad case first stopped while writing its
+  spoiled databases, because it emptied chain 9 through the port buffer that
+  the re-stitch removes; it now empties the chain at the port where there is
+  no buffer, and was seen to pass on run 18 and on a placed database that has
+  the buffers.
+- ``make views-check``: inputs equal at every corner, but the outputs
+  ``scan_out`` differ by up to 5.40 ps at SS (``scan_out[12]``), 4.81 ps at
+  TT and 4.53 ps at FF, against 3 ps. Every other port passes (73 failed edges, all on ``scan_out``).
+  Without a port buffer the block's wire from the last flop to the pin carries
+  the load, which the model leaves out. The check stays as it is, failing, and
+  ``make views-check-bad`` rejected both spoiled models.
 
 Hazard
 ------
@@ -181,17 +198,22 @@ While run 18's sign-off ran, ``make bus-plan THREADS=2`` in a second clone
 linked to the same build folder found every stage digest changed, since the
 thread count is part of each digest, and began to rebuild the stages in
 place. A ``make clock-check`` at four threads then rebuilt them again. Both
-were stopped before they reached detailed routing. Stages up to detailed
-placement came out bit for bit equal to run 18's own, and the clock-tree and
-global-route stages were run again at four threads so that every digest
-matches (@@REGROUTE@@). The databases from detailed routing on, which
-sign-off read, were never touched. Every target that reads the final
+were stopped before they wrote a routed database. Stages up to detailed
+placement came out bit for bit equal to run 18's own, and the clock-tree
+stage, run again at four threads, gave the same slacks in its log. The first
+rebuild had already deleted the digest of detailed routing, though, so
+``make`` at a later commit would route the block again, and whether the
+global-route database repeats was not shown. The sign-off at commit 505848e
+and the own checks below read run 18's final database, its GDS and its
+extraction, which were never touched, with ``make -o build/hje/6_final.odb``
+where a target names the final database. Every target that reads the final
 database through make must be run at the pinned thread counts.
 
 Left open
 ---------
 
-- The two electrical misses above.
+- The two electrical misses above, and ``make views-check`` on the
+  ``scan_out`` ports, which the missing port buffers cause.
 - The metal ECO stage's DRT-1231 of run 16.
 - Run 20's clock change and run 21's ECO and slew changes are patches in
   ``runs/``, not yet routed.
