@@ -16,7 +16,7 @@ pdn_settings := RAIL_WIDTH STRAP_M5 STRAP_M6 STRAP_M7 STRAP_MACRO_M5 MESH_WIDTH 
   CUT_PITCH_M6_M7 CUT_PITCH_M7_M8 CUT_PITCH_M8_M9
 place_settings := PLACE_DENSITY TIMING_DRIVEN SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX
 scan_settings := SCAN_CHAINS RING_SCAN_CHAIN
-repair_settings := SETUP_MARGIN_PS MAX_UTILIZATION SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX
+repair_settings := SETUP_MARGIN_PS MAX_UTILIZATION REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX
 
 # A stage runs when the digest of its input files and settings differs from the one
 # stored beside its output by its last good run.

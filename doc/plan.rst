@@ -272,11 +272,31 @@ and up). Each clock gate is split into copies of at most 16 flops within
 24 um, and each leaf is balanced up to the latest leaf without passing it
 (CLOCK_BALANCE_ROUNDING 0).
 
-The clock gates are built in LVT and swapped to their SLVT twins on the
-routed database (CLOCK_GATE_VT), where the flavours share their layout. In
-run 13b the latest registers sat behind gates at the west end of the trunk,
-at 354.2 ps of insertion at SS; with every gate in SLVT, run 14 read 349.0 ps
-(run record "Run 14", section Swap stage).
+In run 13b the latest registers sat behind LVT clock gates at the west end of
+the trunk, at 354.2 ps of insertion at SS. With every gate swapped to SLVT on
+the routed database (CLOCK_GATE_VT), run 14 read 349.0 ps (run record
+"Run 14", section Swap stage). The gates are now built in SLVT
+(CLOCK_GATE_CELL), so the balance below the taps sees the delay that
+sign-off sees, and the swap finds nothing left to change.
+
+Run 14's latest register at SS took 230.5 ps to the output of its tap buffer,
+52.4 ps in the tree above its leaf and 66.1 ps in the leaf buffer, the gate
+and the wires to the flop, against the budget of 150, 100 and 100 ps. Each
+BUFx12f stage of the trunk costs 17 to 25 ps, and its spans of 49 to 64 um
+add 4 to 20 ps of wire, which is close to the best spacing for that buffer at
+minimum width. BUFx16f and BUFx24 are slower than BUFx12f at the trunk's
+loads of 15 to 25 fF (Liberty at SS). Two stages that stood within 21 um of
+the next one are therefore left out:
+
+- the spine ends at the west tap without a repeater of its own;
+- the tree builder's root buffer below each tap is removed, and the tap
+  buffer or its ``clkbuf_regs`` buffer drives the first level.
+
+Each macro's clock buffer is fed by a buffer placed beside the driver of its
+tree net, so that the wire to the macro does not load a net that is already
+balanced. A leaf that the tree builder leaves wider than its cluster diameter
+is split in the same way as a clock gate, with a copy of its leaf buffer for
+each part.
 
 Run 14's latest register at SS (``egress.entry[313]``, 349.0 ps, extracted)
 took 230.5 ps to the output of its tap buffer, 52.4 ps in the tree above its

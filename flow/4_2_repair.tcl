@@ -11,7 +11,8 @@ estimate_parasitics -placement
 # they are freed for this step to get a tree behind their port buffers.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
-repair_design -max_utilization $::env(MAX_UTILIZATION)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 report_worst_slack -max

@@ -15,19 +15,52 @@ set dbu [$block getDbUnitsPerMicron]
 # clock tree order once the tree stands. Cells destroyed after the first repair of the session
 # leave the resizer with stale pins, and repair_design then crashes on them.
 source flow/scan_order.tcl
+# The port buffers stay: run 18 stitched the chains again without them, and its 16 scan_out
+# ports met the last flop of their chain with no buffer between (sign-off's port_buffers).
+# Each chain keeps the net after the buffers of its scan_in port and the first buffer of its
+# scan_out port, and the new chain starts and ends there.
+set chain_in [dict create]
+set chain_out [dict create]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if {[llength [$net getBTerms]]} {
+    error "scan order: scan_in\[$chain\] has no port buffer"
+  }
+  dict set chain_in $chain $net
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set head NULL
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set head [[$driver getInst] findITerm A]
+    set net [$head getNet]
+    if {[llength [$net getITerms]] != 2} break
+  }
+  if {$head eq "NULL"} {
+    error "scan order: scan_out\[$chain\] has no port buffer"
+  }
+  dict set chain_out $chain $head
+}
+set kept [dict values $chain_in]
 set unstitched 0
 set removed 0
 foreach inst [scan_flops] {
   set input [$inst findITerm SI]
   set net [$input getNet]
   $input disconnect
-  incr removed [strip_unloaded $net]
+  if {[lsearch -exact $kept $net] < 0} {
+    incr removed [strip_unloaded $net]
+  }
   incr unstitched
 }
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  set net [$out getNet]
-  $out disconnect
+dict for {chain head} $chain_out {
+  set net [$head getNet]
+  $head disconnect
   incr removed [strip_unloaded $net]
 }
 puts "scan order: $unstitched flops taken off their chains, $removed buffers removed"
@@ -36,13 +69,13 @@ puts "scan order: $unstitched flops taken off their chains, $removed buffers rem
 # A gate whose flops are spread over the die gets a wide subtree of its own, which the tree
 # builder cannot balance against the rest. Each gate is therefore cloned so that every copy
 # drives one compact cluster, and is placed at the centre of that cluster.
-proc clusters {iterms} {
+proc clusters {iterms sinks span} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
   set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {[llength $iterms] <= $::env(GATE_CLUSTER_SINKS) && $width + $height <= $::env(GATE_CLUSTER_SPAN)} {
+  if {[llength $iterms] <= $sinks && $width + $height <= $span} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -52,7 +85,7 @@ proc clusters {iterms} {
   set half [expr {[llength $sorted] / 2}]
   set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 1}]
   set high [lmap item [lrange $sorted $half end] {lindex $item 1}]
-  return [concat [clusters $low] [clusters $high]]
+  return [concat [clusters $low $sinks $span] [clusters $high $sinks $span]]
 }
 
 proc centre {iterms} {
@@ -81,7 +114,7 @@ foreach inst [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set groups [clusters $sinks]
+  set groups [clusters $sinks $::env(GATE_CLUSTER_SINKS) $::env(GATE_CLUSTER_SPAN)]
   $inst setLocation {*}[centre [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -116,7 +149,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -max_utilization $::env(MAX_UTILIZATION)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
@@ -167,7 +201,7 @@ proc trunk_buffer {input x y} {
 }
 
 # repeaters along an L path, in y first or in x first
-proc trunk_run {net x0 y0 x1 y1 order} {
+proc trunk_run {net x0 y0 x1 y1 order {end_buffer 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set dx [expr {abs($x1 - $x0)}]
   set dy [expr {abs($y1 - $y0)}]
@@ -188,7 +222,9 @@ proc trunk_run {net x0 y0 x1 y1 order} {
       set x [expr {$x0 + $sx * $along}]
       set y [expr {$y0 + $sy * $rest}]
     }
-    set net [trunk_buffer $net $x $y]
+    if {$stage < $stages || $end_buffer} {
+      set net [trunk_buffer $net $x $y]
+    }
     lappend nodes [list $x $net]
   }
   return $nodes
@@ -239,8 +275,10 @@ set port_x [$pin_box xMin]
 set port_y [expr {[$pin_box yMin] - 3 * $dbu}]
 set net [trunk_buffer [$block findNet core_clk] $port_x $port_y]
 set net [lindex [trunk_run $net $port_x $port_y $column_x $spine_y yx] end 1]
+# The spine ends without a repeater. One there drove only the west tap's buffer 12 um away
+# (core_clk_trunk_7 in run 14), a whole stage on the latest branch.
 set west [lindex [centre [lindex $groups end]] 0]
-set spine [concat [list [list $column_x $net]] [trunk_run $net $column_x $spine_y $west $spine_y xy]]
+set spine [concat [list [list $column_x $net]] [trunk_run $net $column_x $spine_y $west $spine_y xy 0]]
 
 # each tap on the spine segment above it
 set tap_nets {}
@@ -290,6 +328,73 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $output
 }
 puts "clock balance: $removed delay buffers of the tree builder removed"
+
+# The tree builder puts a root buffer of its own at the top of each tree below a tap, 2 to 21 um
+# from the tap buffer or from its clkbuf_regs buffer. Each root is taken out, and its driver
+# takes its loads, so every register loses one stage.
+set roots 0
+foreach name $tap_nets {
+  foreach suffix {"" _regs} {
+    set inst [$block findInst clkbuf_0_$name$suffix]
+    if {$inst eq "NULL"} continue
+    incr roots
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+puts "clock tree: $roots root buffers below the taps removed"
+
+# leaf split
+# A few leaves come out of the tree builder far wider than its cluster diameter. The widest, 30
+# flops of the free-list queue over 91 um of width and height, had the worst clock slew of run
+# 14. Such a leaf is split like the gates, and each part gets a copy of the leaf buffer.
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend leaves $net
+  }
+}
+set split 0
+foreach net $leaves {
+  set loads {}
+  set span $::env(CTS_CLUSTER_DIAMETER)
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set span $::env(CTS_GATE_CLUSTER_DIAMETER)
+    }
+  }
+  set groups [clusters $loads [llength $loads] $span]
+  if {[llength $groups] < 2} continue
+  set leaf [[$net getFirstOutput] getInst]
+  $leaf setLocation {*}[centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    incr split
+    set clone [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_split$index"]
+    [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+    set part [odb::dbNet_create $block "[$net getName]_split$index"]
+    $part setSigType CLOCK
+    [$clone findITerm Y] connect $part
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $part
+    }
+    $clone setLocation {*}[centre $group]
+    $clone setPlacementStatus PLACED
+  }
+}
+puts "clock tree: $split leaf buffers added where a leaf was wider than its cluster diameter"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -463,24 +568,37 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
 
 # macro taps
 # Each macro gets a buffer of its own below its clock pin, fed from the net of the free tree
-# whose arrival best matches the macro lead.
+# whose arrival best matches the macro lead. A feed buffer beside that net's driver takes the
+# wire to the macro, because the registers are balanced by now. In run 14 the west tap carried
+# the wires to five macro buffers, and its registers were the latest.
 set registers [mean_clock_arrival core_clk ss]
 set target [expr {$registers - $::env(MACRO_CLOCK_LEAD_PS)}]
 puts [format "macro taps: registers at %.1f ps, macros aimed at %.1f ps" $registers $target]
 
 set taps [tree_taps]
 
+# The feed buffer drives the wire to the macro on its own, so a tap further away than
+# MACRO_CLOCK_FEED_SPAN is taken only when no nearer one is found.
 proc choose_tap {taps wanted x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
+  set near ""
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
-    set cost [expr {abs($arrival - $wanted) + 0.2 * (abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $wanted) + 0.2 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net]
     }
+    if {$distance <= $::env(MACRO_CLOCK_FEED_SPAN) && ($near eq "" || $cost < [lindex $near 0])} {
+      set near [list $cost $net]
+    }
   }
-  return [lindex $best 1]
+  return [lindex [expr {$near eq "" ? $best : $near}] 1]
+}
+
+proc driver_location {net} {
+  return [[[$net getFirstOutput] getInst] getLocation]
 }
 
 # Macros are taken in name order, since handles name memory addresses and sorting them made
@@ -508,7 +626,15 @@ foreach name [lsort [dict keys $macro_insts]] {
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [choose_tap $taps [expr {$target - $::env(MACRO_CLOCK_STAGE_PS)}] $x $y]
+  set tap [choose_tap $taps [expr {$target - 2 * $::env(MACRO_CLOCK_STAGE_PS)}] $x $y]
+  set feed [odb::dbInst_create $block $master ${name}_feed]
+  set feed_net [odb::dbNet_create $block ${name}_feed_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $tap
+  [$feed findITerm Y] connect $feed_net
+  $feed setLocation {*}[driver_location $tap]
+  $feed setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   foreach iterm $macro_pins {
     if {[$iterm getInst] eq $inst} {
@@ -518,7 +644,7 @@ foreach name [lsort [dict keys $macro_insts]] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $buffer $sample $x $y]
+  lappend macro_buffers [list $feed $sample $x $y]
 }
 detailed_placement
 global_connect
@@ -527,14 +653,16 @@ estimate_parasitics -placement
 # Wire to the pin differs from macro to macro, so each tap is chosen once more from the
 # arrival that its macro actually got.
 foreach item $macro_buffers {
-  lassign $item buffer sample x y
+  lassign $item feed sample x y
   set error [expr {[latency [pin_of $sample]] - $target}]
   if {abs($error) < $::env(MACRO_CLOCK_TOLERANCE_PS)} continue
-  set input [$buffer findITerm A]
+  set input [$feed findITerm A]
   set tap [choose_tap $taps [expr {[latency [pin_of $input]] - $error}] $x $y]
   $input disconnect
   $input connect $tap
+  $feed setLocation {*}[driver_location $tap]
 }
+detailed_placement
 estimate_parasitics -placement
 
 foreach iterm $macro_pins {
@@ -615,12 +743,12 @@ dict for {chain flops} $chains {
   }
   set flops [concat $tail $flops]
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [dict get $chain_in $chain]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  [dict get $chain_out $chain] connect $previous
   puts $report "$chain [clock_root [[lindex $flops 0] findITerm CLK]] [llength $flops]"
 }
 close $report

@@ -22,7 +22,8 @@ report_slack "global route"
 
 # repair on global-route parasitics
 global_route -start_incremental
-repair_design -max_utilization $::env(MAX_UTILIZATION)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)

@@ -3,10 +3,10 @@
 # writes the routed database unchanged.
 set stage_input $::env(BUILD)/6_route.odb
 source flow/load_corners.tcl
+source flow/route_retry.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
 set ::clock_tree_built 1
-read_sdc constraints/hje_func.sdc
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
@@ -40,7 +40,11 @@ proc route_violations {} {
   return $count
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which is picked as
+# the SDC is read, so the SDC is read on the extracted parasitics, as signoff reads it. Read
+# ahead of the SPEF, it put the port paths of run 14's final database up to 13 ps off signoff's.
 extract $::stage_input $::env(BUILD)/6_2_eco_in.spef
+read_sdc constraints/hje_func.sdc
 set setup [slack max]
 set hold [slack min]
 set violations [route_violations]
@@ -130,24 +134,10 @@ if {$setup >= $::env(ECO_SETUP_MARGIN_PS) && $hold >= $::env(ECO_HOLD_MARGIN_PS)
 }
 
 remove_fillers
-global_route -start_incremental
 
-# Repair sees the test enables as free inputs, for the loads that the cells added since the
-# clock-tree stage bring to their trees.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -max_utilization $::env(MAX_UTILIZATION)
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-# What the swaps left of setup is repaired by sizing and buffering before hold.
-if {$setup < $::env(ECO_SETUP_MARGIN_PS)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
-}
-if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-    -max_utilization $::env(MAX_UTILIZATION)
-}
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+# The wires are removed ahead of repair, and the SPEF still times every net. On a routed
+# database repair_timing estimates what it changes from the global routes, and its buffering
+# stops at RSZ-0074.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -157,8 +147,47 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+global_route -start_incremental
+
+# Nets that repair makes or changes get placement estimates, and every other net keeps its SPEF.
+# Without a parasitics source the new nets have no wire at all (0 fF on a 45-load net), and a
+# path that repair_design buffered can pass the margin that it missed on the extraction.
+est::set_parasitics_src placement
+
+# Repair sees the test enables as free inputs, for the loads that the cells added since the
+# clock-tree stage bring to their trees.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# What the swaps left of setup is repaired by sizing and buffering before hold. A repair that
+# leaves every cell as it was while setup is below zero, extracted or in its own view, has
+# missed the violation or cannot mend it, as in run 13a, whose repair found no violation with
+# setup at -28.4 ps.
+if {$setup < $::env(ECO_SETUP_MARGIN_PS)} {
+  set cells [lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}]
+  utl::teeStringBegin
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+  set log [utl::teeStringEnd]
+  set after [slack max]
+  puts [format "eco repair: setup WNS %.1f ps" $after]
+  set unchanged [expr {[lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}] eq $cells}]
+  if {$unchanged && min($setup, $after) < 0} {
+    set verdict [expr {[string match "*No setup violations found*" $log] ? "found no setup violation" : "changed nothing"}]
+    puts [format "ERROR repair_timing %s, with setup WNS %.1f ps extracted and %.1f ps in its own view" \
+      $verdict $setup $after]
+    exit 1
+  }
+}
+if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -max_utilization $::env(MAX_UTILIZATION)
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
 puts "eco: $swapped cells swapped, $rerouted nets routed again"
-detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt -verbose 1 \
+route_with_retry $::env(ROUTE_RETRIES) {} -output_drc $::env(BUILD)/reports/eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITER)
 write_db $::env(BUILD)/6_2_eco_unfilled.odb
 

@@ -15,10 +15,10 @@
 #    before the database is written, since they are no layout.
 set stage_input $::env(BUILD)/6_2_eco.odb
 source flow/load_corners.tcl
+source flow/route_retry.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
 set ::clock_tree_built 1
-read_sdc constraints/hje_func.sdc
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -189,6 +189,9 @@ proc keepout_conflicts {} {
 }
 
 extract $::stage_input $::env(BUILD)/6_2_metal_in.spef
+# The port budgets count from the register nearest the mean clock arrival, picked as the SDC
+# is read, so the SDC is read on the extracted parasitics, as in the ECO stage.
+read_sdc constraints/hje_func.sdc
 puts [format "extracted: setup WNS %.1f ps, hold WNS %.1f ps" [slack max] [slack min]]
 
 # nets over the slew limit, by their driver
@@ -271,6 +274,22 @@ foreach box $keepout {
   lassign $box x1 y1 x2 y2
   lappend obstructions [odb::dbObstruction_create $block $cut_layer $x1 $y1 $x2 $y2]
 }
+# An instance whose pin the router cannot reach loses the keep-out over it before the retry;
+# the keep-out check after the route still holds its cuts.
+proc release_keepout {inst} {
+  set bbox [$inst getBBox]
+  set kept {}
+  foreach obstruction $::obstructions {
+    set box [$obstruction getBBox]
+    if {[$box xMax] > [$bbox xMin] && [$box xMin] < [$bbox xMax] && [$box yMax] > [$bbox yMin] && [$box yMin] < [$bbox yMax]} {
+      odb::dbObstruction_destroy $obstruction
+    } else {
+      lappend kept $obstruction
+    }
+  }
+  puts "metal eco: [expr {[llength $::obstructions] - [llength $kept]}] keep-out boxes over [$inst getName] removed"
+  set ::obstructions $kept
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -278,7 +297,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/reports/metal_drc.rpt -verbose 1 \
+route_with_retry $::env(ROUTE_RETRIES) release_keepout -output_drc $::env(BUILD)/reports/metal_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITER)
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction

@@ -5,7 +5,6 @@
 set stage_input $::env(BUILD)/6_2_metal.odb
 source flow/load_corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/hje_func.sdc
 set block [ord::get_db_block]
 
 set spef $::env(BUILD)/6_3_swap_in.spef
@@ -19,6 +18,9 @@ if {[catch {exec env EXTRACT_DB=$stage_input EXTRACT_SPEF=$spef \
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
+# The port budgets count from the register nearest the mean clock arrival, picked as the SDC
+# is read, so the SDC is read on the extracted parasitics, as in the ECO stage.
+read_sdc constraints/hje_func.sdc
 
 proc slack {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]

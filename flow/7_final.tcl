@@ -1,7 +1,6 @@
 set stage_input $::env(BUILD)/6_3_swap.odb
 source flow/load_corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/hje_func.sdc
 
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(BUILD)/6_final.odb
@@ -25,6 +24,9 @@ write_spef $::env(BUILD)/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD)/6_final.spef
 }
+# The port budgets count from the register nearest the mean clock arrival, picked as the SDC
+# is read, so the SDC is read on the extracted parasitics, as in the ECO stage.
+read_sdc constraints/hje_func.sdc
 
 set report [open $::env(BUILD)/reports/final.txt w]
 proc say {line} {

@@ -16,7 +16,10 @@ CTS_CLUSTER_SIZE := 30
 CTS_CLUSTER_DIAMETER := 45
 CTS_GATE_CLUSTER_SIZE := 6
 CTS_GATE_CLUSTER_DIAMETER := 40
-CLOCK_GATE_CELL := ICGx8DC_ASAP7_75t_L
+# The gates are built in the SLVT flavour that sign-off sees, so that the balance below the
+# taps is judged with their final delay (27.8 ps LVT at SS on run 14's clock-tree database,
+# 21.2 ps SLVT on its final one).
+CLOCK_GATE_CELL := ICGx8DC_ASAP7_75t_SL
 GATE_CLUSTER_SINKS := 16
 GATE_CLUSTER_SPAN := 24
 CLOCK_BALANCE_BUFFER := BUFx12f_ASAP7_75t_SL
@@ -27,6 +30,9 @@ MACRO_CLOCK_BUFFER := BUFx12_ASAP7_75t_SL
 MACRO_CLOCK_LEAD_PS := 50
 MACRO_CLOCK_STAGE_PS := 30
 MACRO_CLOCK_TOLERANCE_PS := 8
+# A macro's feed net may run one trunk span. Unbounded, the feed of head.g_bank[0] ran 176 um
+# and reached 172 ps of slew at TT on global-route parasitics.
+MACRO_CLOCK_FEED_SPAN := 80
 HOLD_MARGIN_PS := 10
 
 # test enable trees
@@ -40,6 +46,8 @@ HOLD_BUFFER_PERCENT := 40
 # routing
 ROUTE_THREADS := 7
 ROUTE_END_ITER := 30
+# retries of an ECO's detailed route that stops at a pin without access point (flow/route_retry.tcl)
+ROUTE_RETRIES := 2
 
 # ECO on the routed database: repaired up to these margins on extracted parasitics
 ECO_SETUP_MARGIN_PS := 5
@@ -66,18 +74,18 @@ CLOCK_BAD_SKEW_PS := 5
 cts_settings := SCAN_CHAINS RING_SCAN_CHAIN CLOCK_LAYER_MIN CLOCK_WIRE_LAYER CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPAN CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_SPINE_GAP CLOCK_TAPS \
   CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER \
   CLOCK_GATE_CELL GATE_CLUSTER_SINKS GATE_CLUSTER_SPAN CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP_PS \
-  CLOCK_BALANCE_PASSES CLOCK_BALANCE_ROUNDING ENABLE_LEAF_LOADS ENABLE_LEAF_SPAN ENABLE_LEAF_BUFFER ENABLE_FANOUT ENABLE_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_PS MACRO_CLOCK_STAGE_PS MACRO_CLOCK_TOLERANCE_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT \
-  SETUP_MARGIN_PS MAX_UTILIZATION DONT_USE SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX
+  CLOCK_BALANCE_PASSES CLOCK_BALANCE_ROUNDING ENABLE_LEAF_LOADS ENABLE_LEAF_SPAN ENABLE_LEAF_BUFFER ENABLE_FANOUT ENABLE_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_PS MACRO_CLOCK_STAGE_PS MACRO_CLOCK_TOLERANCE_PS MACRO_CLOCK_FEED_SPAN HOLD_MARGIN_PS HOLD_BUFFER_PERCENT \
+  SETUP_MARGIN_PS MAX_UTILIZATION REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN DONT_USE SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX
 route_settings := ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER ROUTE_ADJUSTMENT ROUTE_PLACE_DISPLACEMENT SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX \
-  SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT MAX_UTILIZATION DONT_USE
-eco_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER \
-  SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX HOLD_BUFFER_PERCENT MAX_UTILIZATION DONT_USE FILL_CELLS
+  SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT MAX_UTILIZATION REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN DONT_USE
+eco_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES ROUTE_THREADS ROUTE_END_ITER ROUTE_RETRIES CLOCK_LAYER_MIN CLOCK_WIRE_LAYER \
+  SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX HOLD_BUFFER_PERCENT MAX_UTILIZATION REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN DONT_USE FILL_CELLS
 final_settings := CLOCK_WIRE_LAYER FILL_CELLS
-metal_settings := METAL_ECO_SLEW_MARGIN METAL_ECO_KEEPOUT ROUTE_THREADS ROUTE_END_ITER CLOCK_LAYER_MIN CLOCK_WIRE_LAYER \
+metal_settings := METAL_ECO_SLEW_MARGIN METAL_ECO_KEEPOUT ROUTE_THREADS ROUTE_END_ITER ROUTE_RETRIES CLOCK_LAYER_MIN CLOCK_WIRE_LAYER \
   SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX DONT_USE FILL_CELLS
 swap_settings := ECO_SETUP_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES CLOCK_GATE_VT
 
-.PHONY: cts groute route eco metal swap final gds clock-check clock-check-bad picture-route bus-plan scan-report
+.PHONY: cts groute route eco metal swap final gds clock-check clock-check-bad eco-check-bad picture-route bus-plan scan-report
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_1_groute.odb
@@ -99,10 +107,10 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb FORCE
 
 # The router's report goes in with the database, since the stage counts what it lists.
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb FORCE
-	$(call stage,6_2_eco,$< $(BUILD)/reports/route_drc.rpt flow/load_corners.tcl flow/extract.tcl flow/6_2_eco.tcl $(FLOW_SDC),$(library_settings) $(eco_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_eco.tcl)
+	$(call stage,6_2_eco,$< $(BUILD)/reports/route_drc.rpt flow/load_corners.tcl flow/extract.tcl flow/route_retry.tcl flow/6_2_eco.tcl $(FLOW_SDC),$(library_settings) $(eco_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_eco.tcl)
 
 $(BUILD)/6_2_metal.odb: $(BUILD)/6_2_eco.odb FORCE
-	$(call stage,6_2_metal,$< flow/load_corners.tcl flow/extract.tcl flow/6_2_metal.tcl $(FLOW_SDC),$(library_settings) $(metal_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_metal.tcl)
+	$(call stage,6_2_metal,$< flow/load_corners.tcl flow/extract.tcl flow/route_retry.tcl flow/6_2_metal.tcl $(FLOW_SDC),$(library_settings) $(metal_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_metal.tcl)
 
 $(BUILD)/6_3_swap.odb: $(BUILD)/6_2_metal.odb FORCE
 	$(call stage,6_3_swap,$< flow/load_corners.tcl flow/extract.tcl flow/6_3_swap.tcl $(FLOW_SDC),$(library_settings) $(swap_settings),$(OPENROAD) flow/6_3_swap.tcl)
@@ -128,6 +136,23 @@ clock-check-bad: $(BUILD)/6_final.odb
 	@grep -q '^FAIL skew' $(LOGS)/clock_check_bad.log || { echo "clock_report failed for another reason"; tail -n 5 $(LOGS)/clock_check_bad.log; exit 1; }
 	@grep '^FAIL' $(LOGS)/clock_check_bad.log
 	@echo "the tightened skew limit was reported, as expected"
+
+# The ECO stage on a copy of the route in which no cell or net may change, and without swaps,
+# must stop at its repair check ahead of the second route. The route must miss setup.
+ECO_BAD := $(BUILD)/bad/eco
+
+eco-check-bad:
+	@test -e $(BUILD)/6_route.odb || { echo "$(BUILD)/6_route.odb is missing"; exit 1; }
+	@mkdir -p $(ECO_BAD)/logs $(ECO_BAD)/reports
+	@ECO_DB=$(BUILD)/6_route.odb ECO_BAD_DB=$(ECO_BAD)/6_route.odb $(OPENROAD) tests/cases/eco_frozen.tcl \
+	  > $(ECO_BAD)/logs/eco_frozen.log 2>&1 || { tail -n 20 $(ECO_BAD)/logs/eco_frozen.log; exit 1; }
+	@cp $(BUILD)/reports/route_drc.rpt $(ECO_BAD)/reports/
+	@! BUILD=$(ECO_BAD) ECO_SWAP_PASSES=0 $(OPENROAD) flow/6_2_eco.tcl > $(ECO_BAD)/logs/6_2_eco.log 2>&1 \
+	  || { echo "the ECO stage passed a route that repair cannot change"; exit 1; }
+	@grep -q '^ERROR repair_timing changed nothing' $(ECO_BAD)/logs/6_2_eco.log \
+	  || { echo "the ECO stage failed for another reason"; tail -n 5 $(ECO_BAD)/logs/6_2_eco.log; exit 1; }
+	@grep -E '^(routed|eco repair|ERROR)' $(ECO_BAD)/logs/6_2_eco.log
+	@echo "the ECO stage stopped at its repair check, as expected"
 
 picture-route: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)

@@ -65,3 +65,8 @@ TIMING_DRIVEN := 1
 # repair
 SETUP_MARGIN_PS := 50
 MAX_UTILIZATION := 80
+# Margins of repair_design below the Liberty slew and capacitance limits, in percent. Near the
+# slew limit, one pin in ten read a quarter more slew extracted than estimated at global route
+# on run 14, and one net in ten a fifth more capacitance.
+REPAIR_SLEW_MARGIN := 20
+REPAIR_CAP_MARGIN := 20

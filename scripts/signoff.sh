@@ -28,6 +28,7 @@ step signoff signoff run signoff/hje.toml -j 8 ${SIGNOFF_ARGS:-}
 # own checks on the final layout and netlist
 step clock make clock-check
 step clock-bad make clock-check-bad
+step eco-bad make eco-check-bad
 step own-checks make -C tests all DB=build/hje/6_final.odb
 step views-check make views-check CHECKED_VIEWS=views
 step views-check-bad make views-check-bad
