@@ -35,7 +35,7 @@ else \
 fi
 endef
 
-.PHONY: ci signoff synth floorplan place report picture sources ci-flow check-floorplan check-floorplan-bad check-flow model clean FORCE
+.PHONY: ci signoff synth floorplan place report picture sources ci-flow check-floorplan check-floorplan-bad check-flow route-retry-bad model clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -115,7 +115,22 @@ check-floorplan-bad: $(CHECKED_DB)
 	@grep -h '^FAIL' $(LOGS)/check_floorplan_bad.log $(LOGS)/check_flow_bad.log
 	@echo "every fault of the bad case was reported, as expected"
 
-ci-flow: check-flow check-floorplan check-floorplan-bad
+# The ECO stages' route retry (flow/route_retry.tcl) with a stand-in router that stops at
+# DRT-1231: it must stop when the retries run out or the pin is unknown, and pass after one.
+route-retry-bad: $(CHECKED_DB)
+	@mkdir -p $(LOGS)
+	@for case in stuck once ghost; do \
+	  RETRY_DB=$(CHECKED_DB) RETRY_CASE=$$case $(OPENROAD) tests/cases/route_retry_bad.tcl > $(LOGS)/route_retry_$$case.log 2>&1; \
+	  echo "$$case: exit $$?"; grep -E '^(ERROR|route retry|routed|FAIL)' $(LOGS)/route_retry_$$case.log; \
+	done > $(LOGS)/route_retry.log
+	@cat $(LOGS)/route_retry.log
+	@grep -q '^stuck: exit 1' $(LOGS)/route_retry.log && grep -q '^ERROR detailed_route stopped with DRT-1231 after 2 retries' $(LOGS)/route_retry.log \
+	  && grep -q '^once: exit 0' $(LOGS)/route_retry.log && grep -q '^routed after 1 retries' $(LOGS)/route_retry.log \
+	  && grep -q '^ghost: exit 1' $(LOGS)/route_retry.log && grep -q '^ERROR pin no_such_instance/SE of DRT-1231 not found' $(LOGS)/route_retry.log \
+	  || { echo "the route retry did not stop or pass as expected"; exit 1; }
+	@echo "the route retry stopped and passed as expected"
+
+ci-flow: check-flow check-floorplan check-floorplan-bad route-retry-bad
 
 include flow/backend.mk
 

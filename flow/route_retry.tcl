@@ -31,7 +31,7 @@ proc route_with_retry {retries release_pin args} {
     }
     set nets {}
     foreach {- name} $pins {
-      set name [string map {\\ {}} $name]
+      # the router prints the database's name, whose brackets keep their backslashes
       set slash [string last / $name]
       set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
       if {$slash < 0 || $inst eq "NULL"} {
