@@ -2,16 +2,16 @@ name,figure,value
 hje,bench_cycles_per_op,1.156
 hje,bench_link_latency_cycles,7
 hje,bench_probe_latency_cycles,13
-hje,cell_area_um2,9294.69
+hje,cell_area_um2,9200.23
 hje,core_area_um2,39270.5
 hje,die_area_um2,41109.9
 hje,excepted_endpoints,424
 hje,exceptions,9
-hje,hold_slack_ns,0.008182
+hje,hold_slack_ns,0.007972
 hje,max_delays_ns,1.25
 hje,period_ns,1.25
-hje,power_mw,96.8492
-hje,setup_slack_ns,0.013485
+hje,power_mw,96.0841
+hje,setup_slack_ns,0.009283
 hje,synth_cells,49185
-hje,timed_endpoints,48088
-hje,wire_length_um,741776
+hje,timed_endpoints,48090
+hje,wire_length_um,740725
