@@ -54,7 +54,7 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
        output.
      - ``reset_core``, ``reset_both`` (beat offered in the asserting cycle);
        scan shift simulation of the final netlist, ``make -C tests
-       scan-shift`` (run 14: 783 bits through each of the 16 chains)
+       scan-shift`` (run 23: 783 bits through each of the 16 chains)
    * - R5
      - With ``res_tready`` low, a probe holding one match receives a second
        one, and the lane return cannot be stalled, so a beat is lost.
@@ -70,7 +70,7 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - The project's own models with a plain write, used in RTL and netlist
        simulation. The 16 macros are black boxes in the GDS.
      - ``delete``; gate-level simulation of the synthesised and final
-       netlists with these models, ``signoff`` gatesim (run 18: every test
+       netlists with these models, ``signoff`` gatesim (run 23: every test
        passes from each of four initial states)
    * - R7
      - The first context region held about 4,200 um2 against about 3,800 um2
@@ -87,9 +87,9 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - Channels hold no cells. Muxes, hold cells and clock buffers sit at the
        channel foot. Macros are placed MX, so their clock and address pins
        face the spine. SRAM clocks come early from trunk taps.
-     - floorplan check in CI; global route with 0 overflow (run 18); clock
-       slew at every clock pin, at most 57.0 ps at TT against 60 ps,
-       ``signoff`` clocks (run 18)
+     - floorplan check in CI; global route with 0 overflow (run 23); clock
+       slew at every clock pin, at most 39.5 ps at TT against 60 ps,
+       ``signoff`` clocks (run 23)
    * - R9
      - A 490 um clock path from the northeast pin with two fan-out levels and
        a gate stage gives 350 to 400 ps of insertion, and unbalanced gated
@@ -97,8 +97,8 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - serious
      - An SLVT trunk ending at the west registers' centroid, a stage budget
        of 150, 100 and 100 ps, and each gate placed with its flops.
-     - insertion delay and skew script at SS, ``make clock-check`` (run 14:
-       312.4 to 349.0 ps, skew 36.7 ps)
+     - insertion delay and skew script at SS, ``make clock-check`` (run 23:
+       276.4 to 309.5 ps, skew 33.1 ps)
    * - R10
      - A 60 um bump grid shared by both rails gives about 3% of drop from the
        slot banks alone.
@@ -106,7 +106,7 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - Each rail has its own pads on a 60 um grid, VDD and VSS offset by
        30 um, each modelled across its 16 um footprint on 1.6 um M8 and M9
        straps.
-     - ``signoff`` ir on the final layout (run 18: 1.95% on VDD, 2.23% on
+     - ``signoff`` ir on the final layout (run 23: 1.79% on VDD, 1.70% on
        VSS)
    * - R11
      - A retire and an accept on one bucket in the same cycle leave the new

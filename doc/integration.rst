@@ -47,8 +47,9 @@ Clocks
 
 The block's own tree takes ``core_clk`` from the pin to every register with at
 most 350 ps of insertion delay and 80 ps of skew at SS. On the signed-off
-layout (run 18, ``make clock-check``, extracted) the 10,241 ``core_clk``
-registers see the latencies below. The top level balances its spine to the
+layout (run 23, ``make clock-check``, extracted) the 10,241 ``core_clk``
+registers see the latencies below, each the midpoint of its early and late
+arrival under the block's derates. The top level balances its spine to the
 block's published insertion delay.
 
 .. list-table::
@@ -59,13 +60,13 @@ block's published insertion delay.
      - mean
      - skew
    * - SS
-     - 310.4 to 342.4 ps
-     - 326.2 ps
-     - 32.0 ps
+     - 276.4 to 309.5 ps
+     - 293.7 ps
+     - 33.1 ps
    * - FF
-     - 206.0 to 241.2 ps
-     - 223.3 ps
-     - 35.2 ps
+     - 181.4 to 222.7 ps
+     - 202.5 ps
+     - 41.2 ps
 
 Port budgets
 ------------
@@ -121,8 +122,8 @@ held released. In ``func`` ``scan_en`` and ``scan_mode`` are 0. With
 releases each one as an input of its own clock domain (Jigsaw-HJE interface,
 section Resets).
 
-The chains of the signed-off layout, traced in the final netlist by the scan
-shift test, are listed below. A chain inverts its data when its length is odd.
+The chains of the signed-off layout (run 23), traced in the final netlist by
+the scan shift test, are listed below. A chain inverts its data when its length is odd.
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +132,11 @@ shift test, are listed below. A chain inverts its data when its length is odd.
      - clock
      - scan flops
      - inverting
-   * - 0, 3, 5, 7, 10, 12
+   * - 0, 3, 5, 7, 10, 13
      - ``core_clk``
      - 682 each
      - no
-   * - 1, 2, 4, 6, 8, 9, 11, 13, 14
+   * - 1, 2, 4, 6, 8, 9, 11, 12, 14
      - ``core_clk``
      - 683 each
      - yes
@@ -214,17 +215,19 @@ the top level's own constraints.
      - ``core_clk`` tree
      - ``ring_clk`` tree
    * - SS
-     - 262.2 to 351.8 ps
-     - 54.4 to 83.0 ps
+     - 211.6 to 312.0 ps
+     - 54.2 to 78.6 ps
    * - TT
-     - 206.9 to 283.6 ps
-     - 43.1 to 69.3 ps
+     - 168.0 to 253.9 ps
+     - 42.9 to 64.9 ps
    * - FF
-     - 178.3 to 249.6 ps
-     - 37.0 to 62.7 ps
+     - 145.4 to 225.4 ps
+     - 36.8 to 58.4 ps
 
-The figures are those of the rising edge, without derates, in the models of
-run 14; the committed models of run 18 carry their own.
+The figures are those of the rising edge, without derates, in the committed
+models of run 23. The earliest ``core_clk`` arrivals are at the SRAM clock
+pins, which ``make clock-check`` reads at 222.1 to 281.2 ps at SS, 12 to 72 ps
+before the registers' mean (run 23).
 
 ``make views-check`` reads the abstract and each model around one instance of
 the block and holds the slack of every port, for each edge, to the block's own
@@ -232,10 +235,9 @@ at the same corner from the final database and parasitics. Both sides are timed
 under the ``func`` constraints without the board's driver and without derates.
 The check fails at a difference of more than 3 ps. The remaining difference is
 at the outputs, where the model leaves out the delay that the top level's load
-adds on the block's wire from the output buffer to the pin. In run 18 the 16
-``scan_out`` ports have no port buffer, so that wire runs from the last flop
-of each chain, and the check fails on them. The largest differences are below,
-for the ``scan_out`` ports and for the other outputs.
+adds on the block's wire from the output buffer to the pin. On run 23 every
+port edge is within 3 ps at every corner, the 16 ``scan_out`` ports among
+them, since each now has its port buffer. The largest differences are below.
 ``make views-check-bad`` shows a model written with the board's driver and a
 model with one edited arc failing the check.
 
@@ -243,21 +245,17 @@ model with one edited arc failing the check.
    :header-rows: 1
 
    * - corner
-     - input setup and hold
-     - outputs other than ``scan_out``, setup and hold
-     - ``scan_out``, setup and hold
+     - inputs, setup and hold (302 edges each)
+     - outputs, setup and hold (312 edges each)
    * - SS
      - 0.00 ps
-     - within 3 ps
-     - +5.40 ps and -5.37 ps (``scan_out[12]``)
+     - +1.11 ps and -1.10 ps (``res_tdata[11]``)
    * - TT
      - 0.00 ps
-     - within 3 ps
-     - +4.81 ps and -4.76 ps
+     - +1.05 ps and -1.05 ps
    * - FF
      - 0.00 ps
-     - within 3 ps
-     - +4.53 ps and -4.49 ps
+     - +1.03 ps and -1.03 ps
 
 No model is written for ``shift``. Shift timing is closed inside the block by
 sign-off in mode ``shift`` at every corner, and the top level needs only the

@@ -298,21 +298,37 @@ balanced. A leaf that the tree builder leaves wider than its cluster diameter
 is split in the same way as a clock gate, with a copy of its leaf buffer for
 each part.
 
-Run 14's latest register at SS (``egress.entry[313]``, 349.0 ps, extracted)
-took 230.5 ps to the output of its tap buffer, 52.4 ps in the tree above its
-leaf and 66.1 ps in the leaf buffer, the clock gate and the wire to the flop,
-against budgets of 150, 100 and 100 ps. The trunk is therefore the part over
-budget. Of its 209.4 ps to the last spine repeater, 67 ps is wire and 142 ps
-is the eight BUFx12f stages of 17 to 25 ps each. Their spans of 49 to 64 um
-are close to the best spacing for that buffer at minimum width, and BUFx16f
-and BUFx24 are slower than BUFx12f at the trunk's loads of 15 to 25 fF
-(Liberty at SS), so the margin has to come from fewer stages. Run 20 left out
-the spine's last repeater, which drove only the west tap 12 um away, and the
-tree builder's root buffer below each tap, built the clock gates in SLVT, fed
-each macro's clock buffer from a buffer of its own and split leaves wider than
-their cluster. It read the latest register 40 to 47 ps earlier than run 14 at
-the clock tree and at global route (run record "Run 20"), but it has not been
-routed, and the flow keeps the structure described above.
+Run 23 is the first routed run of this structure (run record "Run 23"). Its
+``make clock-check`` reads ``core_clk`` at 276.4 to 309.5 ps at SS with 33.1 ps
+of skew, against 312.4 to 349.0 ps in run 14 and 310.4 to 342.4 ps in run 18.
+Its latest register is again ``egress.entry[313]``. Measured as ``make
+clock-check`` measures, the midpoint of its early and late arrival with the
+SDC's derates at SS on the extracted parasitics, its 309.5 ps split into:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget (ps)
+     - run 14 (ps)
+     - run 23 (ps)
+   * - pin, root and trunk, to the output of the tap buffer
+     - 150
+     - 230.5
+     - 216.3
+   * - distribution above the leaf
+     - 100
+     - 52.4
+     - 23.8
+   * - leaf buffer, clock gate and wire to the flop
+     - 100
+     - 66.1
+     - 69.5
+
+The trunk is still over its share, since the pin is at the northeast corner
+and the latest registers are at the west end of the spine, but the whole
+insertion keeps 40 ps to the 350 ps limit. Sign-off's clock slew at TT fell from
+57.0 ps (run 18) to 39.5 ps; the cause was not traced.
 
 Floorplan
 ---------

@@ -238,3 +238,13 @@ clocks and placement parasitics, so hold is not judged there.
      - not run
      - not judged
      - r12_clock_structure
+   * - 23
+     - 1e97c78, clean clone (c418525 up to detailed routing)
+     - GDS, whole sign-off, release 1.0
+     - +9.3 (signoff)
+     - 0
+     - +8.0 (signoff, FF)
+     - 0
+     - 0 (sampled)
+     - 9,200 um2
+     - r14_release

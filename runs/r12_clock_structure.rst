@@ -5,9 +5,8 @@ Run 14's clock passed its insertion limit by 1.0 ps (349.0 ps at SS against
 350 ps) and its clock slew by 0.6 ps (59.4 ps at TT against 60 ps). Run 20
 traced the clock paths of run 14's final database with its extraction, changed
 the clock-tree stage, and ran ``5_cts`` and ``6_1_groute`` on run 14's placed
-database at four threads. The change is kept as ``runs/r12_clock_structure.patch``
-(``git apply`` on commit 571f6fa, over the scan re-stitch of run 17) and is not
-in the flow, since it has not been routed.
+database at four threads. The change was kept as a patch until commit c418525
+put it into the flow; run 23 routed it (run record "Run 23").
 
 Where the delay goes
 --------------------

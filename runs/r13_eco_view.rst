@@ -6,9 +6,9 @@ its ``repair_timing -setup`` then printed "No setup violations found". Run 13a's
 database no longer exists, so run 21 replayed the stage on run 14's routed
 database (``6_route.odb`` with ``6_2_eco_in.spef``) at two threads, stopping
 every copy before detailed routing. It also compared the slews that the repair
-stages see with the extracted ones. The changes are kept as
-``runs/r13_eco_view.patch`` (``git apply`` on commit 401099b) and are not in the
-flow, since the patched stage has not been routed.
+stages see with the extracted ones. The changes were kept as a patch until
+commit c418525 put them into the flow; run 23 routed them (run record
+"Run 23").
 
 Cause
 -----

@@ -11,79 +11,80 @@ Yosys and OpenROAD scripts, around 16 SRAM macros.
 
 ## Status
 
-The block is not signed off at this commit. Run 18 is a clean rebuild of
-commit cb5f737 from a fresh clone (flow of that commit, every stage from an
-empty build folder at the pinned thread counts), and every later commit
-leaves its stage inputs unchanged. Its sign-off,
-`signoff run signoff/hje.toml --record`, ended "SIGNOFF FAIL hje (not signed
-off): 27 passed; failed: electrical". With that miss in `signoff/pending`,
-the same database reads "SIGNOFF OPEN hje (not signed off): 28 passed; open: electrical" (`signoff run signoff/hje.toml -j 8` at commit 505848e). Nothing is signed off while that row stands. The RTL is frozen at commit 90344f0.
+The block is signed off. On run 23's database at commit 65df8da, `make
+signoff` from a clean checkout ended "SIGNOFF PASS hje: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults" with every own check
+passing ("signoff: 8 passed, 0 failed"), and `signoff run signoff/hje.toml
+--release` ended "SIGNOFF PASS hje: 29 passed". `signoff/pending` is empty.
 
-Run 14, the previous signed-off database, was chained from earlier runs, and
-a clean rebuild of its flow did not repeat it (run record "Clean rebuilds").
-Figures below name the run that made them; the runs are in `runs/`, and
-`runs/signoff.csv` holds run 18's recorded figures.
+Run 23 is a clean rebuild from a fresh clone (every stage from an empty build
+folder, `env -i` with an empty home, four threads and seven for routing) of
+the flow that commit 1e97c78 holds; every later commit leaves the stage inputs
+unchanged (run record "Run 23"). The RTL is frozen at commit 90344f0. Figures
+below name the run that made them; the runs are in `runs/`, and
+`runs/signoff.csv` holds run 23's recorded figures.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C) | 1.25 ns, no negative slack | setup +13.5 ps at SS, hold +8.2 ps at FF, extracted, met | run 18, `signoff` slack |
-| probe latency, one matching row | at most 15 cycles | 13 | run 18, bench `latency` |
-| each further chain link | at most 9 cycles | 7 | run 18, bench `latency` |
-| throughput, uniform keys, full table | at most 2.0 cycles an operation | 1.156 | run 18, bench `workload` |
-| size | about 50,000 cells | 49,185 after synthesis, 55,571 placed cells in the final database | run 18, `signoff` size and placement |
-| outline | 2:1 rectangle, at most 41,110 um2 | die 286.74 x 143.37 um (41,110 um2) | run 18, `signoff` goals |
-| utilization | 52% at the floorplan | 51.9% at the floorplan (run 3), 58.9% in the final database | run 18, `signoff` placement |
-| slew and capacitance | at most 0.32 ns and 23.04 fF | 1 pin over at SS, 0.3245 ns; 16 `scan_out` ports without a port buffer; **not met** | run 18, `signoff` electrical |
-| SLVT share | at most 32% of cells | 7.36% of 55,571 cells | run 18, `make -C tests vt-mix` |
-| scan | 16 chains, no clock mixed | 783 bits through every chain (682 or 683 flops, 161 on the `ring_clk` chain) | run 18, `make -C tests scan-shift` |
-| core clock insertion delay | at most 350 ps at SS | 310.4 to 342.4 ps (extracted), met | run 18, `make clock-check` |
-| core clock skew | at most 80 ps at SS | 32.0 ps (extracted) | run 18, `make clock-check` |
-| clock slew at every clock pin | 60 ps at TT | 57.0 ps at most, met | run 18, `signoff` clocks |
-| line and branch coverage | 90% | 99.7% and 99.7% | run 18, `signoff` coverage |
-| mutants | 85% of all, 70% in control | 28 of 30, 16 of 20 | run 18, `signoff` mutants |
-| static IR drop | at most 3% per rail | 1.95% VDD, 2.23% VSS | run 18, `signoff` ir |
-| DRC, LVS | clean | 0 markers in the sampled windows (155); LVS clean, 0 of 57,086 nets open | run 18, `signoff` drc and lvs |
-| views | models equal to the block's timing | inputs equal, outputs within 3 ps but for the 16 `scan_out` ports, up to 5.4 ps apart at SS; **not met** | run 18, `make views-check` |
-| power | no target | 96.85 mW on the workload at TT | run 18, `signoff` power |
+| core clock at SS (0.63 V, 100 C) | 1.25 ns, no negative slack | setup +9.3 ps at SS, hold +8.0 ps at FF, extracted, met | run 23, `signoff` slack |
+| probe latency, one matching row | at most 15 cycles | 13 | run 23, bench `latency` |
+| each further chain link | at most 9 cycles | 7 | run 23, bench `latency` |
+| throughput, uniform keys, full table | at most 2.0 cycles an operation | 1.156 | run 23, bench `workload` |
+| size | about 50,000 cells | 49,185 after synthesis, 55,163 placed cells in the final database | run 23, `signoff` size and placement |
+| outline | 2:1 rectangle, at most 41,110 um2 | die 286.74 x 143.37 um (41,110 um2) | run 23, `signoff` goals |
+| utilization | 52% at the floorplan | 51.9% at the floorplan (run 3), 58.7% in the final database | run 23, `signoff` placement |
+| slew and capacitance | at most 0.32 ns and 23.04 fF | 0.2916 ns and 15.53 fF at worst, 0 pins over; a buffer before every port | run 23, `signoff` electrical |
+| SLVT share | at most 32% of cells | 6.72% of 55,163 cells | run 23, `make -C tests vt-mix` |
+| scan | 16 chains, no clock mixed | 783 bits through every chain | run 23, `make -C tests scan-shift` |
+| core clock insertion delay | at most 350 ps at SS | 276.4 to 309.5 ps (extracted), met | run 23, `make clock-check` |
+| core clock skew | at most 80 ps at SS | 33.1 ps (extracted) | run 23, `make clock-check` |
+| clock slew at every clock pin | 60 ps at TT | 39.5 ps at most, met | run 23, `signoff` clocks |
+| line and branch coverage | 90% | 99.7% and 99.7% | run 23, `signoff` coverage |
+| mutants | 85% of all, 70% in control | 28 of 30, 16 of 20 | run 23, `signoff` mutants |
+| static IR drop | at most 3% per rail | 1.79% VDD, 1.70% VSS | run 23, `signoff` ir |
+| DRC, LVS | clean | 0 markers in 167 sampled windows of 435; LVS clean, 0 of 56,679 nets open | run 23, `signoff` drc (with `--seed` draws) and lvs |
+| views | models equal to the block's timing | every port edge within 3 ps of the block at SS, TT and FF, at most 1.11 ps apart | run 23, `make views-check` |
+| power | no target | 96.08 mW on the workload at TT | run 23, `signoff` power |
 
 ### Closed and open
 
-Closed since run 14:
+Closed since run 18 (run record "Run 23"):
 
-- The clock-tree stage took its macros in the order of their object handles,
-  so a clean rebuild of run 14's flow gave another tree (run 15). It now takes
-  them by name, and two clean builds of the same commit give identical
-  databases.
-- The scan chains are stitched again in clock-tree order in the clock-tree
-  stage. At global route that removed 5,960 of 6,219 hold buffers on scan
-  paths (run 17), and run 18's final database has 9,295 um2 of cells against
-  run 14's 9,818.
-- Mutant 22 (`core_reset.scan_mode` stuck at 0) is caught by the bench run
-  `reset_scan`, against the interface's statement of each reset in scan mode.
-- The return stations are placed for timing, as the plan now says, because the
-  bank side of their path has more than 800 ps of slack and the station side
-  as little as 309 ps (run 19).
-- The hand-off views, their check and the pin table are built from the final
-  database.
+- The clock tree leaves out two stages that stood within 21 um of the next
+  and builds its gates in SLVT: insertion at SS fell from 310.4 to 342.4 ps to
+  276.4 to 309.5 ps, and clock slew at TT from 57.0 to 39.5 ps.
+- The repair stages keep 20% of margin on slew and capacitance: the worst pin
+  is at 0.2916 ns against 0.32 ns, and the metal ECO stage found no pin over.
+- The scan re-stitch keeps the port buffers, so every port has one, and the
+  views match the block's timing at the `scan_out` ports too.
+- The ECO stage reads the SDC after the SPEF, estimates the nets that repair
+  changes, and stops when its repair changes nothing while setup is below zero
+  (`make eco-check-bad`).
+- An ECO's detailed route that stops at DRT-1231 destroys the wires of the
+  named pins' nets and routes again (`make route-retry-bad`). Run 23's routes
+  did not stop there, so the retry has only been run with a stand-in router.
+- Two clean builds of the same commit gave bit-for-bit equal databases up to
+  global route.
 
-Open, each with its run record:
+Open:
 
-- Electrical (in `signoff/pending`): one pin at 0.3245 ns of slew at SS, and
-  16 `scan_out` ports without a buffer, since the re-stitch removes the
-  buffers that the stitch after placement put before the ports.
-- `make views-check` fails on those 16 ports: their model arcs are up to
-  5.4 ps from the block's timing at SS, against 3 ps.
-- The metal ECO stage stopped at DRT-1231 (a clock gate's SE pin without an
-  access point) in run 16; run 18 did not meet it (run record "Clean
-  rebuilds").
-- Clock margin: run 20's change (two stages fewer, SLVT gates at the tree)
-  reads the latest register 40 to 47 ps earlier at global route, but is kept
-  as a patch in `runs/` until it is routed (run record "Runs 20 and 22").
-- The ECO stage's blind spot (new nets without parasitics) and a repair slew
-  margin of 20% are kept as a patch in `runs/` with their bad case (run
-  record "Run 21").
-- DRC has been run on 155 of the die's 435 windows of run 18's GDS.
-- Release 1.0 is not made.
+- Setup at SS passes by 9.3 ps, 0.7% of the period (run 18: 13.5 ps).
+- 268 of the die's 435 DRC windows have not been checked on run 23's GDS;
+  sign-off's draw and three seeded draws covered 167, all clean.
+- The route retry has run only against a stand-in router.
+- The `core_clk` trunk takes 216.3 ps to its tap buffer against the plan's
+  150 ps share; the whole insertion is within its limit.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`, run 23's layout, with the views above. Its runs are
+in the run record "Run 23": `make signoff` and `signoff run signoff/hje.toml
+--release` from a clean checkout at commit 65df8da, both SIGNOFF PASS, and the
+same two runs from a clean checkout of the tag. Built from an empty folder, the
+tag takes about 2 h 36 min to GDS and 35 minutes more for the views, sign-off
+and own checks on 15 cores at the pinned thread counts (run 23's times).
+Every figure in the table above is the release's. What the release does not
+cover is listed under "Open" above.
 
 ## Views
 
@@ -120,7 +121,7 @@ within 3 ps. `make views-check-bad` shows two spoiled models failing it.
 | `tests/` | the project's own checks and the bad inputs that show them failing |
 | `views/` | the committed abstract and timing models, generated by `make views` |
 | `doc/` | specification, plan, integration notes, bus plan, design review, verification |
-| `runs/` | table of runs, a record of each run that decided something, and the patches of trials that are not yet in the flow |
+| `runs/` | table of runs, a record of each run that decided something, the sign-off record and the layout pictures |
 
 ## Tools
 
@@ -140,10 +141,10 @@ optimization, rather than the source files.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench and mutants in `signoff`, the flow through detailed placement with its checks, `signoff --early` on the placed database, and the project's own checks on it |
+| `make ci` | the test command: lock, design, bench and mutants in `signoff`, the flow through detailed placement with its checks and the route retry's bad case, `signoff --early` on the placed database, and the project's own checks on it |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement, scan stitching by location, repair |
 | `make gds` | clock tree (with the scan chains stitched again in clock-tree order and the test-enable trees), global and detailed routing, the ECO stage on the routed database, the metal ECO stage, the swap stage, final database and netlist, GDS |
-| `make signoff` | everything to GDS, the views, then `signoff` in full and the project's own checks (clock check, scan shift, four-state reset, Vt mix, views check, each with its bad case) |
+| `make signoff` | everything to GDS, the views, then `signoff` in full and the project's own checks (clock check, ECO stage's repair check, scan shift, four-state reset, Vt mix, views check, each with its bad case) |
 | `make views` | the hand-off views from the final database |
 | `make bus-plan` | the bus plan table, `doc/bus_plan.rst`, from the final database |
 | `make pin-table` | the pin table, `doc/pins.rst`, from the final database |
