@@ -224,11 +224,13 @@ budget are in the plan's clock section.
 DRC windows
 -----------
 
-Sign-off's draw and ``--only drc --seed 1``, ``--seed 2`` and ``--seed 3`` on
-run 23's GDS found 0 markers outside the rules that stock blocks break. The
-four draws of 87 windows held 167 distinct windows of the die's 435, counted
-by the centre of each window's layout. The other 268 windows have not been
-checked on this GDS.
+Sign-off's draw and ``--only drc --seed 1`` to ``--seed 5`` on run 23's GDS
+found 0 markers outside the rules that stock blocks break. The six draws of 87
+windows held 186 distinct windows of the die's 435, counted by the exact
+centre of each window's clip on layer 25/0 (173 after the first four draws,
+179 after five). The draws repeat windows far more often than uniform draws
+would, so each further seed adds only a few. The other 249 windows have not
+been checked on this GDS.
 
 Own checks
 ----------
@@ -262,14 +264,25 @@ Left open
   13.5 ps. The ECO stage stops repairing at its 5 ps margin.
 - The route retry has run only against a stand-in router; run 23 did not
   meet DRT-1231.
-- 268 of the die's 435 DRC windows have not been checked on run 23's GDS.
+- 249 of the die's 435 DRC windows have not been checked on run 23's GDS.
 - The ``core_clk`` trunk takes 216.3 ps to its tap buffer against the plan's
   150 ps share (plan, section Core clock tree).
 
 Release 1.0
 -----------
 
-Tag ``v1.0`` is the commit that adds this record. From a clean checkout of
-the tag, with ``build`` linked to run 23's folder, ``make signoff`` and
-``signoff run signoff/hje.toml --release`` were run again; the commit after
-the tag adds their verdict lines here.
+Tag ``v1.0`` (commit 104c6e5) is the commit that adds this record. From a
+clean checkout of the tag, with ``build`` linked to run 23's folder and an
+empty home, ``make signoff`` found every stage and the views unchanged and
+ended::
+
+  SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  signoff: 8 passed, 0 failed
+
+and ``signoff run signoff/hje.toml --release -j 4 --out build/signoff-release``
+in the same checkout, at the same time, ended::
+
+  SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every figure equals that of the runs at 65df8da. The commit that adds these
+lines changes nothing else.

@@ -42,7 +42,7 @@ below name the run that made them; the runs are in `runs/`, and
 | line and branch coverage | 90% | 99.7% and 99.7% | run 23, `signoff` coverage |
 | mutants | 85% of all, 70% in control | 28 of 30, 16 of 20 | run 23, `signoff` mutants |
 | static IR drop | at most 3% per rail | 1.79% VDD, 1.70% VSS | run 23, `signoff` ir |
-| DRC, LVS | clean | 0 markers in 167 sampled windows of 435; LVS clean, 0 of 56,679 nets open | run 23, `signoff` drc (with `--seed` draws) and lvs |
+| DRC, LVS | clean | 0 markers in 186 sampled windows of 435; LVS clean, 0 of 56,679 nets open | run 23, `signoff` drc (with `--seed` draws) and lvs |
 | views | models equal to the block's timing | every port edge within 3 ps of the block at SS, TT and FF, at most 1.11 ps apart | run 23, `make views-check` |
 | power | no target | 96.08 mW on the workload at TT | run 23, `signoff` power |
 
@@ -69,8 +69,8 @@ Closed since run 18 (run record "Run 23"):
 Open:
 
 - Setup at SS passes by 9.3 ps, 0.7% of the period (run 18: 13.5 ps).
-- 268 of the die's 435 DRC windows have not been checked on run 23's GDS;
-  sign-off's draw and three seeded draws covered 167, all clean.
+- 249 of the die's 435 DRC windows have not been checked on run 23's GDS;
+  sign-off's draw and five seeded draws covered 186, all clean.
 - The route retry has run only against a stand-in router.
 - The `core_clk` trunk takes 216.3 ps to its tap buffer against the plan's
   150 ps share; the whole insertion is within its limit.
