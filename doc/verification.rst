@@ -249,8 +249,8 @@ Mutants
 -------
 
 The figures on this page come from ``signoff run signoff/hje.toml --only
-bench,mutants`` with the testbench of this page, and the full sign-off of run
-18 gave the same. 28 of the 30 mutants drawn over all modules and 16 of the 20 in control logic
+bench,mutants`` with the testbench of this page, and the full sign-offs of runs
+18 and 23 gave the same. 28 of the 30 mutants drawn over all modules and 16 of the 20 in control logic
 were caught. The eight mutants that survived earlier benches are listed below
 with the check that catches each, or the reason that no check at the ports
 can. Each change was also applied by hand to a copy of the RTL and run with
