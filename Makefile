@@ -133,6 +133,7 @@ route-retry-bad: $(CHECKED_DB)
 ci-flow: check-flow check-floorplan check-floorplan-bad route-retry-bad
 
 include flow/backend.mk
+include eco/eco.mk
 
 model:
 	$(MAKE) -C model
