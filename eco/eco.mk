@@ -36,3 +36,71 @@ eco-synth: eco-source
 
 $(ECO_BUILD)/1_synth.v: FORCE
 	$(call eco_stage,eco_1_synth,$(ECO_RTL_FILES) flow/1_synth.tcl,$(filter-out RTL_FILES,$(synth_settings)) ECO_RTL_FILES,BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)' yosys -c flow/1_synth.tcl)
+
+.PHONY: eco-patch
+eco-patch: $(ECO_BUILD)/eco_2_patch.odb
+
+ECO_LIBERTY = $(wildcard $(ECO_BUILD)/lib/*.lib) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(MAIN_VT)VT_SS_nldm_2*.lib) \
+  $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# registers of release 1.0 whose next state the patch changes: the read data and the error
+# flag of a register access, whose decode gains address 0x15 and whose ID bits change
+ECO_CHANGED := acc_rdata* acc_error*
+
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v FORCE
+	$(call eco_stage,eco_cones,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v eco/cones.py,ECO_CHANGED MACRO_CELLS,\
+	  python3 eco/cones.py --netlist $(ECO_BUILD)/1_synth.v --release $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
+	  --macros $(MACRO_CELLS) --changed $(foreach pattern,$(ECO_CHANGED),'$(pattern)') --out $@)
+
+$(ECO_BUILD)/eco_2_patch.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/cones.tcl FORCE
+	$(call eco_stage,eco_2_patch,$(BUILD)/6_final.odb $(ECO_BUILD)/cones.tcl flow/load_corners.tcl eco/2_patch.tcl,$(library_settings) CLOCK_GATE_CELL GATE_CLUSTER_SINKS GATE_CLUSTER_SPAN,\
+	  ECO_START=$(BUILD)/6_final.odb ECO_BUILD=$(ECO_BUILD) BUILD=$(ECO_BUILD) $(OPENROAD) eco/2_patch.tcl)
+
+# repair rounds of the ECO's route stage, each legalised and routed again
+ECO_ROUNDS := 3
+eco_route_settings := ECO_ROUNDS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_SWAP_GUARD_PS ECO_SWAP_PASSES \
+  METAL_ECO_KEEPOUT ROUTE_THREADS ROUTE_END_ITER ROUTE_RETRIES CLOCK_LAYER_MIN CLOCK_WIRE_LAYER SIGNAL_LAYER_MIN SIGNAL_LAYER_MAX \
+  HOLD_BUFFER_PERCENT MAX_UTILIZATION REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN DONT_USE FILL_CELLS
+
+.PHONY: eco-route
+eco-route: $(ECO_BUILD)/6_3_swap.odb
+
+# The route stage writes its routed, filled database under the name that the final stage reads.
+$(ECO_BUILD)/6_3_swap.odb: $(ECO_BUILD)/eco_2_patch.odb FORCE
+	$(call eco_stage,eco_3_route,$< $(ECO_BUILD)/cones.tcl flow/load_corners.tcl flow/extract.tcl flow/route_retry.tcl \
+	  eco/keepout.tcl eco/3_route.tcl $(FLOW_SDC),$(library_settings) $(eco_route_settings),\
+	  ECO_BUILD=$(ECO_BUILD) BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/3_route.tcl)
+
+# final database, GDS and views of the ECO, by the release's own final stage and scripts
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_3_swap.odb FORCE
+	$(call eco_stage,eco_6_final,$< flow/load_corners.tcl flow/7_final.tcl $(FLOW_SDC),$(library_settings) $(final_settings),\
+	  BUILD=$(ECO_BUILD) $(OPENROAD) flow/7_final.tcl)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb FORCE
+	$(call eco_stage,eco_6_final_gds,$< flow/gds.py,PLATFORM_DIR MAIN_VT EXTRA_VT MACRO_CELLS DESIGN,\
+	  klayout -zz -rd build=$(ECO_BUILD) -rd platform=$(PLATFORM_DIR) -rd design=$(DESIGN) -rd vts='$(MAIN_VT) $(EXTRA_VT)' -rd macros='$(MACRO_CELLS)' -r flow/gds.py)
+
+.PHONY: eco eco-views eco-views-publish eco-views-check eco-views-check-bad eco-clock-check eco-own-checks
+eco: eco-source
+	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.gds
+
+# The release's targets run on the ECO's folder; none of them names a stage as a prerequisite
+# once the final database is given as made.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb BUILD=$(ECO_BUILD)
+
+eco-views:
+	$(ECO_MAKE) views
+
+eco-views-publish:
+	$(ECO_MAKE) views-publish VIEWS_COMMITTED=views/eco
+
+eco-views-check:
+	$(ECO_MAKE) views-check CHECKED_VIEWS=views/eco
+
+eco-views-check-bad:
+	$(ECO_MAKE) views-check-bad
+
+eco-clock-check:
+	$(ECO_MAKE) clock-check
+
+eco-own-checks:
+	$(MAKE) -C tests all DB=$(ECO_BUILD)/6_final.odb OUT=build/tests-eco DESIGN_JSON=eco/design.json

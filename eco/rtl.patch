@@ -67,31 +67,60 @@
  
    localparam logic [7:0] ADDR_ID           = 8'h00;
    localparam logic [7:0] ADDR_CONTROL      = 8'h01;
-@@ -39,8 +40,9 @@
+@@ -39,6 +40,7 @@
    localparam logic [7:0] ADDR_HAZARD_COUNT = 8'h12;
    localparam logic [7:0] ADDR_FULL_COUNT   = 8'h13;
    localparam logic [7:0] ADDR_PARITY_COUNT = 8'h14;
 +  localparam logic [7:0] ADDR_MISS_COUNT   = 8'h15;
  
--  localparam int NUM_COUNTERS = 5;
-+  localparam int NUM_COUNTERS = 6;
+   localparam int NUM_COUNTERS = 5;
  
-   logic [1:0]  event_count [NUM_COUNTERS];
-   logic [1:0]  increment [NUM_COUNTERS];
-@@ -57,6 +59,7 @@
-   assign event_count[2] = {1'b0, count_hazard};
-   assign event_count[3] = {1'b0, count_full};
-   assign event_count[4] = count_parity;
-+  assign event_count[5] = {1'b0, count_miss};
+@@ -50,6 +52,9 @@
+   logic        writable;
+   logic        access_error;
+   logic        write_ok;
++  logic        miss_increment;
++  logic        miss_clk;
++  logic [31:0] miss_count;
  
-   // events are registered first to keep their sources off the counter gates
-   always_ff @(posedge clk) begin
-@@ -121,6 +124,8 @@
+   // event counters
+   assign event_count[0] = {1'b0, count_op};
+@@ -89,6 +94,29 @@
+     assign counter[i] = value;
+   end
+ 
++  // The miss counter stands outside the counter array, so that every release 1.0 register
++  // keeps its name in the netlist.
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      miss_increment <= 1'b0;
++    else
++      miss_increment <= count_miss;
++  end
++
++  hje_clock_gate miss_gate (
++    .clk         (clk),
++    .enable      (!rst_n || miss_increment),
++    .test_enable (scan_en),
++    .gated_clk   (miss_clk)
++  );
++
++  always_ff @(posedge miss_clk) begin
++    if (!rst_n)
++      miss_count <= 32'd0;
++    else
++      miss_count <= miss_count + 32'd1;
++  end
++
+   // address decode
+   always_comb begin
+     read_data = 32'd0;
+@@ -121,6 +149,8 @@
          read_data = counter[3];
        ADDR_PARITY_COUNT:
          read_data = counter[4];
 +      ADDR_MISS_COUNT:
-+        read_data = counter[5];
++        read_data = miss_count;
        default:
          known = 1'b0;
      endcase

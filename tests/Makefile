@@ -4,6 +4,7 @@ include $(ROOT)/flow/settings.mk
 export PLATFORM_DIR THREADS
 
 DB ?= $(BUILD)/4_3_dplace.odb
+DESIGN_JSON ?= design.json
 OUT := build/tests
 CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad vt-mix vt-mix-bad
 
@@ -42,7 +43,7 @@ scan-shift-bad:
 	$(call expect_failure,enable_low,tests/scan_shift/run.sh $(OUT)/cases/enable_low.odb $(OUT)/enable_low,FAIL scan shift: chain 7 bit)
 
 reset-x:
-	@cd $(ROOT) && tests/reset_x/run.sh $(OUT)/reset_x design.json
+	@cd $(ROOT) && tests/reset_x/run.sh $(OUT)/reset_x $(DESIGN_JSON)
 
 reset-x-bad:
 	@cd $(ROOT) && mkdir -p $(OUT) && \

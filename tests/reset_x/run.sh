@@ -18,14 +18,13 @@ done
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 
-# sources, with a design.json expanded to its file list
+# sources, with a design.json expanded to its file list, whose paths start at the project's root
 sources=()
 for source in "$@"; do
     if [[ "$source" == *.json ]]; then
         listed=$(python3 -c 'import json, os, sys
 design = json.load(open(sys.argv[1]))
-base = os.path.dirname(os.path.abspath(sys.argv[1]))
-print("\n".join(os.path.join(base, name) for name in design["files"]))' "$source") \
+print("\n".join(os.path.join(sys.argv[2], name) for name in design["files"]))' "$source" "$root") \
             || fail "cannot read the file list of $source"
         mapfile -t -O "${#sources[@]}" sources <<< "$listed"
     else
