@@ -196,3 +196,127 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
      - ``parity`` (operations after the failure complete); a corrupted next
        pointer cannot be planted from the ports, so only the key parity bit
        is tested
+
+Release 1.1 ECO
+---------------
+
+The plan's ECO section was reviewed twice before the ECO was built: once by
+reading the plan of the ECO stages, and once by a reviewer who had only the
+requirements, the plan and the interface. Rows E1 to E5 come from the first,
+E6 to E15 from the second. The runs named here are described in the run
+record "Release 1.1 ECO".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.0's final database is filled, so no site is free for a new
+       cell and legalization moves start cells to make room.
+     - serious
+     - The patch stage removes the filler and decap cells first, and the
+       route stage places them again after the last route.
+     - patch stage report (68,377 cells removed); ``frozen`` placement
+   * - E2
+     - One ``ICGx1`` on 32 flops breaks the 60 ps clock slew limit, and
+       clock gates are not used by repair, so no later stage mends it.
+     - serious
+     - The gate is built as the clock-tree stage builds every gate, as SLVT
+       ``ICGx8DC`` copies of at most 16 flops at their clusters' centres.
+     - ``clocks`` on the ECO's database; ``make eco-clock-check``
+   * - E3
+     - The ECO's route has no V1 keep-out around clock gates, so the router
+       can put a V1 cut 18 nm from a gate's own cut, where the deck asks for
+       23 nm (V1.S.2).
+     - serious
+     - The route stage keeps the metal ECO stage's keep-out around every
+       clock gate, old and new, and stops on any conflict or router
+       violation.
+     - route stage report (0 conflicts, 0 violations); ``drc``
+   * - E4
+     - Repair resizes a start cell to mend a path. The new size does not
+       fit its old place, so legalization moves it and ``frozen`` placement
+       fails.
+     - serious
+     - Start cells are held from repair and may only swap threshold
+       voltage, which keeps the footprint. Legalization locks them.
+     - ``frozen`` placement (0 cells moved)
+   * - E5
+     - The rerouted-net target is estimated from the nets whose pins
+       change, but the router also moves neighbouring wires and clock trunk
+       wires, so the target is missed.
+     - minor
+     - The target comes from a trial route of the ECO on a copy of the
+       database, with a stated margin.
+     - ``goals`` (nets rerouted)
+   * - E6
+     - With the new gate enabled by ``regs.miss_increment`` alone, the
+       counter's synchronous clear never reaches its flops during a core
+       reset, and ``MISS_COUNT`` keeps its value.
+     - serious
+     - The enable is ``regs.miss_increment`` or the synchronized reset, as
+       for every gate, and the plan says so.
+     - ``reset_core`` (counters read after a core reset); ``equiv``
+   * - E7
+     - The plan gave no figure for the rerouted-net target.
+     - minor
+     - The figure is taken from the trial route (see E5).
+     - ``goals``
+   * - E8
+     - The patched netlist has no scan, so the cone copy leaves the new
+       flops' scan enables and the new gate's test enable open, and chain
+       14 fails in shift.
+     - serious
+     - The patch connects each new flop and gate copy to its sibling's
+       ``scan_en`` leaf, and repair sees ``scan_en`` as a free input.
+     - ``make eco-own-checks`` (scan shift through every chain)
+   * - E9
+     - All new flops join chain 14, which grows to 715 flops against 682 to
+       684 on the other core chains, and a shift takes 4.5% longer.
+     - minor
+     - Accepted and stated in the plan, since balancing would restitch
+       every chain.
+     - scan shift with the new lengths
+   * - E10
+     - Fill and decap cells are removed and not placed again, or, placed
+       again, count as added cells against the target.
+     - minor
+     - Fill is placed again after the last route. Sign-off counts logic
+       cells only (751 added after the trial patch).
+     - ``frozen`` figures; ``drc``, ``lvs``
+   * - E11
+     - The router moves clock trunk wires and the new gates load two
+       leaves, while insertion keeps only 40 ps to its limit.
+     - minor
+     - Clock check and sign-off's clock checks run on the ECO's database.
+     - ``make eco-clock-check``; ``clocks``
+   * - E12
+     - Release 1.0's testbench expects ``ID`` 0x484A4501 and does not read
+       address 0x15, so it cannot check the ECO and its mutants survive.
+     - serious
+     - A testbench patch checks ``MISS_COUNT`` and ``ID`` in every run that
+       reads counters, with stalled, back-to-back and reset cases.
+     - ECO ``bench``, ``coverage`` and ``mutants``
+   * - E13
+     - Each counter flop after its own sibling alternates the chain between
+       two gate branches, 64 hops across branches that need hold buffers.
+     - minor
+     - The 32 counter flops follow each other as one run.
+     - patch stage report; hold buffers in the run record
+   * - E14
+     - Each new flop inverts the rest of its chain, so a per-flop load or
+       unload map of chain 14 changes.
+     - minor
+     - The shift test traces the polarity of every chain from the layout.
+     - scan shift
+   * - E15
+     - The plan's event-wire budget, the places of ``count_miss`` and the
+       count of cone cells did not agree with each other.
+     - minor
+     - Corrected in the plan.
+     - none needed

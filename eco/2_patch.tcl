@@ -105,6 +105,43 @@ for {set bit 0} {$bit < 32} {incr bit} {
 set gate_sibling {regs.counters[1].counter_gate.icg}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# the scan input that follows a flop in its chain, through hold buffers
+proc scan_successor {flop} {
+  set queue [list [[$flop findITerm QN] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [$inst getName] ni $seen} {
+        lappend seen [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  puts "ERROR no scan successor of [$flop getName]"
+  exit 1
+}
+
+# new flops into a chain, in the given order, between a flop and its successor
+proc stitch_after {flop flops} {
+  set next [scan_successor $flop]
+  touch [$next getNet]
+  lappend ::orphans [$next getNet]
+  $next disconnect
+  set previous $flop
+  foreach inst $flops {
+    [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+    touch [[$previous findITerm QN] getNet]
+    set previous $inst
+  }
+  $next connect [[$previous findITerm QN] getNet]
+}
+
 # new registers, as scan flops beside their siblings
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$::env(MAIN_VT)]
 set anchor [dict create]
@@ -128,36 +165,11 @@ foreach entry $eco_new_registers {
     touch [[$sibling findITerm CLK] getNet]
   }
 
-  # scan: the new flop follows its sibling in the sibling's chain
-  set scan_next NULL
-  set queue [list [[$sibling findITerm QN] getNet]]
-  set hop {}
-  while {[llength $queue] && $scan_next eq "NULL"} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set scan_next $iterm
-        break
-      }
-      if {[is_buffer [$iterm getInst]] && [[$iterm getInst] getName] ni $hop} {
-        lappend hop [[$iterm getInst] getName]
-        lappend queue [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
+  if {![string match {regs.miss_count*} $name]} {
+    stitch_after $sibling [list $inst]
   }
-  if {$scan_next eq "NULL"} {
-    puts "ERROR no scan successor of [$sibling getName]"
-    exit 1
-  }
-  touch [$scan_next getNet]
-  lappend orphans [$scan_next getNet]
-  $scan_next disconnect
-  $scan_next connect $output
-  [$inst findITerm SI] connect [[$sibling findITerm QN] getNet]
-  touch [[$sibling findITerm QN] getNet]
 }
-say "patch: [llength $eco_new_registers] new registers placed beside their siblings and stitched after them"
+say "patch: [llength $eco_new_registers] new registers placed beside their siblings"
 foreach entry $eco_new_gates {
   dict set anchor [lindex $entry 0] [location [find_inst $gate_sibling]]
 }
@@ -334,6 +346,39 @@ foreach entry $eco_new_gates {
     incr index
   }
 }
+
+# The counter's flops follow one another in the chain, a gate copy at a time, so that only the
+# hops into and out of the run cross clock branches. The run goes after the RESULT_COUNT flop
+# that ends a run of that counter's flops in the chain.
+set counter_flops {}
+foreach group $groups {
+  set bits [lmap iterm $group {
+    set inst [$iterm getInst]
+    regexp {miss_count\\?\[(\d+)\\?\]} [$inst getName] -> bit
+    list $bit $inst
+  }]
+  foreach item [lsort -integer -index 0 $bits] {
+    lappend counter_flops [lindex $item 1]
+  }
+}
+set sibling_names [dict create]
+for {set bit 0} {$bit < 32} {incr bit} {
+  dict set sibling_names [db_name "regs.counter\[[expr {96 + $bit}]\]\$_SDFF_PN0_"] $bit
+}
+set run_end NULL
+foreach name [lsort -dictionary [dict keys $sibling_names]] {
+  set flop [$block findInst $name]
+  if {![dict exists $sibling_names [[[scan_successor $flop] getInst] getName]]} {
+    set run_end $flop
+    break
+  }
+}
+if {$run_end eq "NULL"} {
+  puts "ERROR no RESULT_COUNT flop ends a run in its chain"
+  exit 1
+}
+stitch_after $run_end $counter_flops
+say "patch: [llength $counter_flops] counter flops stitched after [$run_end getName]"
 
 # cells of the old cones that drive nothing now, followed back from the nets that lost a load
 set removed {}

@@ -104,3 +104,24 @@ eco-clock-check:
 
 eco-own-checks:
 	$(MAKE) -C tests all DB=$(ECO_BUILD)/6_final.odb OUT=build/tests-eco DESIGN_JSON=eco/design.json
+
+# The cone copy must stop on a register pattern that matches nothing and on a release register
+# that the patched netlist lacks.
+.PHONY: eco-cones-bad
+eco-cones-bad: eco-synth $(BUILD)/1_synth.v
+	@mkdir -p $(ECO_BUILD)/bad
+	@sed 's/\\acc_done\$$_SDFF_PN0_ /\\acc_done_extra$$_SDFF_PN0_ /' $(BUILD)/1_synth.v > $(ECO_BUILD)/bad/release_renamed.v
+	@grep -q 'acc_done_extra' $(ECO_BUILD)/bad/release_renamed.v || { echo "FAIL the bad release netlist was not written"; exit 1; }
+	@for case in pattern missing; do \
+	  release=$(BUILD)/1_synth.v; changed="'acc_rdata*' 'acc_error*'"; \
+	  [ $$case = pattern ] && changed="'no_such_register*'"; \
+	  [ $$case = missing ] && release=$(ECO_BUILD)/bad/release_renamed.v; \
+	  eval python3 eco/cones.py --netlist $(ECO_BUILD)/1_synth.v --release $$release --liberty $(ECO_LIBERTY) \
+	    --macros $(MACRO_CELLS) --changed $$changed --out $(ECO_BUILD)/bad/cones_$$case.tcl > $(ECO_BUILD)/bad/cones_$$case.log 2>&1; \
+	  echo "$$case: exit $$?"; grep '^ERROR' $(ECO_BUILD)/bad/cones_$$case.log; \
+	done > $(ECO_BUILD)/bad/cones.log
+	@cat $(ECO_BUILD)/bad/cones.log
+	@grep -q '^pattern: exit 1' $(ECO_BUILD)/bad/cones.log && grep -q '^ERROR no release register matches no_such_register\*' $(ECO_BUILD)/bad/cones.log \
+	  && grep -q '^missing: exit 1' $(ECO_BUILD)/bad/cones.log && grep -q '^ERROR register acc_done_extra$$_SDFF_PN0_ of release 1.0 is missing' $(ECO_BUILD)/bad/cones.log \
+	  || { echo "the cone copy did not stop as expected"; exit 1; }
+	@echo "the cone copy stopped on both bad inputs, as expected"

@@ -22,9 +22,9 @@ record() {
 
 # a signoff run passes when it ends in PARTIAL, OPEN or PASS with exit 0
 signoff_step() {
-    local name=$1
-    shift
-    signoff run signoff/hje.toml "$@" > "build/ci/$name.log" 2>&1
+    local name=$1 config=$2
+    shift 2
+    signoff run "$config" "$@" > "build/ci/$name.log" 2>&1
     local status=$?
     grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "build/ci/$name.log" || status=1
     grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "build/ci/$name.log"
@@ -32,18 +32,25 @@ signoff_step() {
 }
 
 # function checks and the flow run side by side
-signoff_step function --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function &
+signoff_step function signoff/hje.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function &
 function_job=$!
 make ci-flow > build/ci/flow.log 2>&1
 record flow $?
 wait $function_job
 record function $?
 
-signoff_step early --early build/hje/4_3_dplace.odb -j 8 --out build/signoff/ci-early
+signoff_step early signoff/hje.toml --early build/hje/4_3_dplace.odb -j 8 --out build/signoff/ci-early
 record early $?
 
 make -C tests all > build/ci/own-checks.log 2>&1
 record own-checks $?
+
+# release 1.1: the patched sources, their bench and the cone copy's bad inputs
+make eco-cones-bad > build/ci/eco-cones.log 2>&1
+record eco-cones $?
+
+signoff_step eco-function signoff/hje_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci-eco
+record eco-function $?
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -33,5 +33,14 @@ step own-checks make -C tests all DB=build/hje/6_final.odb
 step views-check make views-check CHECKED_VIEWS=views
 step views-check-bad make views-check-bad
 
+# release 1.1, the ECO on release 1.0's final database, with the same checks
+step eco make eco
+step eco-views make eco-views
+step eco-signoff signoff run signoff/hje_eco.toml -j 8 ${SIGNOFF_ARGS:-}
+step eco-clock make eco-clock-check
+step eco-own-checks make eco-own-checks
+step eco-views-check make eco-views-check
+step eco-views-check-bad make eco-views-check-bad
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
