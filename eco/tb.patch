@@ -72,7 +72,75 @@
    endtask
  
    task automatic check_idle_registers();
-@@ -1312,6 +1314,19 @@
+@@ -968,6 +970,57 @@
+     end
+   endtask
+ 
++  // head writes of one word in consecutive cycles
++  // With res_tready at 0, five probes fill the result queue and its output register, and the
++  // held probes after them keep the lowest contexts. The pair on buckets b and b + 1024 is
++  // then taken by the next two contexts, and a head write that the other one undoes shows
++  // up as a wrong answer to a later operation.
++  task automatic held_pair(int held, bit [127:0] first, bit [127:0] second);
++    int last_seq;
++    wait_idle();
++    ready_forced = 1;
++    ready_force_value = 0;
++    repeat (5) void'(issue(OP_PROBE, fresh_key(), 48'h0));
++    settle(30);
++    repeat (held) void'(issue(OP_PROBE, fresh_key(), 48'h0));
++    op_queue.push_back(first);
++    op_queue.push_back(second);
++    last_seq = ops.size() + op_queue.size() - 1;
++    wait_accepted(last_seq);
++    settle(30);
++    ready_forced = 0;
++    wait_idle();
++  endtask
++
++  task automatic head_word_pair_case();
++    for (int held = 0; held <= NUM_CONTEXTS - 2; held++)
++      for (int bank = 0; bank < 4; bank++) begin
++        int low_bucket;
++        bit [63:0] low_keys[2], high_keys[2];
++        bit swap = (held + bank) % 2;
++        do low_bucket = 4 * random_below(NUM_BUCKETS / 8) + bank;
++        while (model.chain[low_bucket].size() > 0 || model.chain[low_bucket + 1024].size() > 0);
++        foreach (low_keys[index]) begin
++          low_keys[index] = key_in_bucket(low_bucket, model.active_seed);
++          high_keys[index] = key_in_bucket(low_bucket + 1024, model.active_seed);
++        end
++
++        // every mix of insert and delete, each a write of its bucket's head
++        held_pair(held, new_op(OP_INSERT, low_keys[0], 48'h1), new_op(OP_INSERT, high_keys[0], 48'h2));
++        held_pair(held, new_op(OP_INSERT, high_keys[1], 48'h3), new_op(OP_DELETE, low_keys[0], 48'h1));
++        held_pair(held, new_op(OP_DELETE, high_keys[1], 48'h3), new_op(OP_INSERT, low_keys[1], 48'h4));
++        if (swap) held_pair(held, new_op(OP_DELETE, high_keys[0], 48'h2), new_op(OP_DELETE, low_keys[1], 48'h4));
++        else held_pair(held, new_op(OP_DELETE, low_keys[1], 48'h4), new_op(OP_DELETE, high_keys[0], 48'h2));
++
++        // every row gone
++        foreach (low_keys[index]) begin
++          void'(issue(OP_PROBE, low_keys[index], 48'h0));
++          void'(issue(OP_PROBE, high_keys[index], 48'h0));
++        end
++        wait_idle();
++      end
++  endtask
++
+   task automatic test_hazard();
+     int bucket_index = random_below(NUM_BUCKETS);
+     bit [63:0] key = key_in_bucket(bucket_index, model.active_seed);
+@@ -1028,6 +1081,9 @@
+       if (hazards_last == hazards_first) fail("HAZARD_COUNT did not move over the retire and accept case");
+     end
+     check_counters();
++
++    head_word_pair_case();
++    check_counters();
+   endtask
+ 
+   // deletes
+@@ -1312,6 +1368,19 @@
      end
    endtask
  
@@ -92,7 +160,7 @@
    task automatic test_backpressure();
      bit [63:0] keys[12];
      bit [63:0] others[12];
-@@ -1388,6 +1403,7 @@
+@@ -1388,6 +1457,7 @@
        packet_end_cases(stalled);
        locked_egress_case(stalled);
      end
@@ -100,7 +168,7 @@
      check_counters();
    endtask
  
-@@ -1578,9 +1594,9 @@
+@@ -1578,9 +1648,9 @@
      bit [31:0] value;
      bit error;
      bit received;
@@ -113,7 +181,7 @@
  
      check_idle_registers();
  
-@@ -1789,6 +1805,7 @@
+@@ -1789,6 +1859,7 @@
      bit [31:0] value;
      bit error;
      bit received;
@@ -121,7 +189,7 @@
      for (int episode = 0; episode < 5; episode++) begin
        int seq;
        bit [63:0] key;
-@@ -1803,6 +1820,7 @@
+@@ -1803,6 +1874,7 @@
            #(0.01 + 0.001 * random_below(500));
            traffic_stop = 1;
            key = op_queue[0][63:0];
@@ -129,7 +197,7 @@
            assert_core_reset();
          end
        join
-@@ -1857,6 +1875,30 @@
+@@ -1857,6 +1929,30 @@
        wait_idle();
        check_idle_registers();
      end
