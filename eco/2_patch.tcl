@@ -428,7 +428,17 @@ foreach entry [lsort -index 0 $removed] {
 }
 close $stream
 
-# placement of the copied cells: a few passes towards the mean of their pins' cells
+# Placement of the copied cells: a few passes towards the mean of the new cells and registers
+# that they connect to. Cone inputs do not pull, since a cone input near a port (the reset and
+# scan_mode trees at the south edge) drew the copied reset gates next to the port buffers,
+# where the ECO's route then stopped at DRT-1231 on a neighbouring flop.
+set pulls [dict create]
+foreach inst $added {
+  dict set pulls [$inst getName] 1
+}
+foreach entry $eco_ends {
+  dict set pulls [db_name [lindex $entry 0]] 1
+}
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added {
     if {[string match ICG* [[$inst getMaster] getName]]} continue
@@ -441,7 +451,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set pins [$net getITerms]
       if {[llength $pins] > 12} continue
       foreach other $pins {
-        if {[$other getInst] eq $inst} continue
+        if {[$other getInst] eq $inst || ![dict exists $pulls [[$other getInst] getName]]} continue
         lassign [location [$other getInst]] other_x other_y
         incr x $other_x
         incr y $other_y
