@@ -276,8 +276,8 @@ record "Release 1.1 ECO".
        ``scan_en`` leaf, and repair sees ``scan_en`` as a free input.
      - ``make eco-own-checks`` (scan shift through every chain)
    * - E9
-     - All new flops join chain 14, which grows to 715 flops against 682 to
-       684 on the other core chains, and a shift takes 4.5% longer.
+     - The 32 counter flops join chain 14, which grows to 715 flops against
+       682 to 684 on the other core chains, and a shift takes 4.7% longer.
      - minor
      - Accepted and stated in the plan, since balancing would restitch
        every chain.

@@ -489,3 +489,169 @@ out.
 
 Each context costs about 2,000 cells. ``NUM_CONTEXTS`` is 17, the count
 nearest 50,000 cells.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``MISS_COUNT`` and the new ``ID`` value as a functional ECO
+on release 1.0's routed database, so that the rest of the layout keeps its
+placement, routing and sign-off. The RTL change is a patch of three files,
+applied by make to a copy of the sources and synthesized with release 1.0's
+settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - change
+   * - egress
+     - ``count_miss`` (new, 1 flop)
+     - set for one cycle after a ``MISS`` beat transfers, from
+       ``out_valid``, ``res_tready`` and the status bits of the output
+       register
+   * - registers
+     - ``regs.miss_increment`` (new, 1 flop)
+     - ``count_miss`` registered again, as every counter's event is
+   * - registers
+     - ``regs.miss_count`` (new, 32 flops)
+     - the counter, behind its own clock gate ``regs.miss_gate``
+   * - registers
+     - ``acc_rdata[31:0]``, ``acc_error``
+     - read data and error flag of a register access, whose decode gains
+       address 0x15 and whose ``ID`` bits 1:0 change
+
+The testbench change is a second patch (``eco/tb.patch``), so that release
+1.0's testbench still runs on release 1.0.
+
+The miss counter stands outside the RTL's counter array. The array's flops
+are named after their flattened bit index, with element 0 at the top, so a
+sixth element renames all 160 counter flops of release 1.0, and the ECO finds
+every cone by its register's name. Every other register keeps its name and its
+next-state function, which the equivalence check confirms for all of them.
+
+The cone copy (``eco/cones.py``) walks back from the data input of each
+changed and new register, and from the new clock gate's enable, through the
+patched netlist's logic to registers, ports and macro pins. Each cone input
+is taken from the net of its buffer tree nearest the register that it feeds.
+The patched netlist's cones hold 715 cells. The old cones of ``acc_rdata`` and
+``acc_error``, the old read multiplexer among them, are then swept back from
+their registers as far as a cell drives nothing else.
+
+Placement
+~~~~~~~~~
+
+The final database is filled, so the ECO first removes the filler and decap
+cells (68,377 of them), which frees every site that is not a logic cell. New
+flops are placed one row above a sibling of the same function, and each cone
+cell at the mean place of the new cells and registers that it connects to.
+Cone inputs do not pull a cell, because the reset and ``scan_mode`` trees
+start at the south edge, and a copied reset gate drawn next to the port
+buffers there stopped the ECO's route (DRT-1231 on a neighbouring flop).
+Legalization then moves only new cells, with every start cell locked: in the
+trial patch the largest move was 7.6 um. Each new cell thus stays in the area of the unit that it
+joins, the egress for ``count_miss`` and the registers unit for the rest.
+Fill and decap cells are placed again after the last route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new flop
+     - sibling
+   * - ``count_miss``
+     - ``count_result`` (egress, about x = 101 um)
+   * - ``regs.miss_increment``
+     - ``regs.increment[1][0]`` (about x = 115 um)
+   * - ``regs.miss_count[i]``
+     - bit i of ``RESULT_COUNT``, ``regs.counter[96 + i]``
+       (x = 250 to 270 um)
+
+Event path
+~~~~~~~~~~
+
+The event follows the path of ``RESULT_COUNT``'s event. ``count_miss`` is
+registered in the egress beside ``count_result`` (about x = 101 um), and
+``regs.miss_increment`` takes it in the next cycle beside
+``regs.increment[1][0]``, where the placer put that register in release 1.0.
+From there the enable of ``regs.miss_gate`` and the counter's increment lie
+about 150 um east, in the south-east corner. That wire has the whole cycle of
+1,250 ps, less the uncertainty, the clock-to-output time and the clock gate's
+enable setup. Three to four buffer stages of 17 to 25 ps at SS with their
+wire take under 200 ps, which leaves about 900 ps, so no further register is
+added. The new read multiplexer of ``acc_rdata`` is placed beside the access
+registers, where the old one was.
+
+Clock
+~~~~~
+
+``regs.miss_gate`` is built as the clock-tree stage builds every gate: an
+SLVT ``ICGx8DC`` split into copies of at most 16 flops within 24 um, each at
+its cluster's centre. The 32 counter flops make two copies, fed from the
+leaves of ``RESULT_COUNT``'s own gate copies (``regs.counters[1]``), the copy
+nearest each cluster. In the trial patch that is
+``clknet_leaf_15_core_clk_trunk_7_net`` for ``regs.miss_gate.icg`` and
+``clknet_leaf_13_core_clk_trunk_7_net`` for ``regs.miss_gate.icg_split1``, so
+the new flops are expected at the insertion of ``RESULT_COUNT``'s flops.
+``count_miss`` and ``regs.miss_increment`` take their siblings' clock nets.
+The gate's enable is ``regs.miss_increment`` or the synchronized core reset,
+so that the gate is held open while the reset is asserted, as every gate is,
+and the counter's synchronous clear takes effect. ``make clock-check`` and
+sign-off's clock checks run on the ECO's database at every corner.
+One ``ICGx1`` on all 32 flops would break the 60 ps clock slew limit, and the
+gates are not used by repair, so no later stage would mend it.
+
+Scan
+~~~~
+
+Each new flop is a scan flop (``SDFHx1``) whose scan enable is its sibling's
+``scan_en`` leaf, and each new gate copy takes the test enable of the sibling
+gate copy beside it. ``count_miss`` and ``regs.miss_increment`` follow their
+siblings in the siblings' chain. The 32 counter flops follow each other, one
+gate copy after the other, after the ``RESULT_COUNT`` flop that ends a run of
+that counter's flops, so that only the hops into and out of the run cross
+clock branches. No chain mixes clocks and no other hop changes. In release
+1.0 the core chains hold 682 or 683 flops and the ``ring_clk`` chain 161.
+``count_miss`` joins chain 4 (683 to 684 flops), ``regs.miss_increment``
+chain 7 (682 to 683) and the counter chain 14 (683 to 715), as traced on the
+trial patch of run 23's database. A shift then takes 715 cycles in place of
+683, 4.7% longer. Spreading the counter over all core chains would save those
+cycles but restitch every chain, so the ECO does not do it. Chains invert, so
+a new flop flips the polarity of the rest of its chain; the shift test traces
+the polarity of every chain. The new hops get hold buffers where they need
+them.
+
+What changes
+~~~~~~~~~~~~
+
+Start cells keep their places. Repair may swap a start cell to its other
+threshold voltage, which keeps the footprint, and otherwise mends timing with
+new buffers. The wires of every net whose pins change are removed and routed
+again: the nets of the new cells and of the swept cells, the changed
+registers' data inputs, the scan hops into and out of the new flops, the
+clock leaves and ``scan_en`` leaves that feed new sinks and the buffer-tree
+nets that feed the cones. The router also moves some neighbouring wires and clock trunk wires.
+Detailed routing keeps the metal ECO stage's V1 keep-out around every clock
+gate, old and new, and stops on any conflict or router violation.
+
+Targets
+~~~~~~~
+
+The ECO has targets of its own, besides every limit of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cells added
+     - at most 1,660
+     - twice the estimate of 830 logic cells: 715 cone cells, 34 flops and
+       the netlist's clock gate in 2 copies, and about 80 repair buffers
+       (hold buffers on the new scan hops and about ten on the event wire)
+   * - start cells moved
+     - 0
+     - legalization locks every start cell
+   * - nets rerouted
+     - at most NETS_GOAL
+     - NETS_DERIVATION

@@ -334,3 +334,52 @@ are not examined here.
        which it reaches again only after the next operation loaded into the
        context has cleared it. In an idle block every operation runs in
        context 0, so the ``parity`` run meets this case there.
+
+Release 1.1
+-----------
+
+Release 1.1's testbench is release 1.0's with the patch ``eco/tb.patch``,
+applied by ``make eco-source`` to a copy, and the ECO's configuration
+(``signoff/hje_eco.toml``) runs it on the patched RTL. Release 1.0's testbench
+is unchanged and still runs on release 1.0. The patch makes these changes:
+
+* The model counts ``MISS`` beats as they transfer, clears the count on a
+  core reset and expects ``ID`` to read 0x484A4502. Every counter check reads
+  ``MISS_COUNT`` with the other counters, so the workload, back-pressure and
+  reset runs and the counters read under traffic in ``ring`` all check it.
+  A write to 0x15 must fail as a write to a read-only register, and 0x16
+  takes its place among the addresses that must fail.
+* ``backpressure`` holds one ``MISS`` beat with ``res_tready`` at 0 and
+  reads ``MISS_COUNT`` while it waits and after it transfers. The count must
+  be unchanged and then one higher.
+* ``reset_core`` fails unless a ``MISS`` beat transferred before the core
+  reset under traffic, and asserts a core reset 0.1 ns after a ``MISS`` beat's
+  transfer edge, after which every counter must read 0.
+* ``hazard`` issues pairs of inserts and deletes on the two buckets of one
+  head word in consecutive cycles, into each of the first 16 contexts of
+  each head bank, with ``res_tready`` held at 0 so that the contexts stay
+  busy. A head write lost to a second merge of the same word then shows as
+  an ``ABSENT`` delete or a ``MATCH`` probe.
+
+With the patched testbench on release 1.0's RTL every run fails, at ``ID``
+(``register 00 reads 484a4501, expected 484a4502``) or at the first read of
+0x15. With ``count_miss`` counting while ``res_tready`` is 0, six runs fail,
+among them ``backpressure`` (``counter 15 reads 1218, expected 180 to 180``).
+
+The ECO's draw of mutants has the same text as release 1.0's outside the
+changed files. Without the ``hazard`` case its mutant 1, the merge guard of
+the head banks stuck at 0 for bank 0 and context 11, survived the default
+runs and was caught only with other seeds. With the case, 29 of 30 mutants
+and 16 of 20 in control logic were caught
+(``signoff run signoff/hje_eco.toml --only coverage,mutants``), and coverage
+reached 99.72% of lines and 99.70% of branches. The survivors are the
+changes examined above for release 1.0: ``hash.out_bucket[2]`` inverted
+(mutant 10 there), ``lane_one_first ^ conflict`` inverted (99), the parity
+clear of ``walker.hold`` (104) and the two counter gate enables (101 and
+103). No mutant of that draw falls on the new logic. Eight changes to the new
+logic applied by hand (counting while ``res_tready`` is 0, counting every
+beat, counting nothing, counting by two, the ``MISS`` status inverted, 0x15
+reading ``RESULT_COUNT``, and the counter or ``count_miss`` losing its reset)
+were each caught by at least one run. They were applied to the first version
+of the RTL patch, in which the counter was a sixth element of the counter
+array, and were not repeated on the final one.

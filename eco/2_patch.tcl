@@ -214,35 +214,120 @@ foreach entry $eco_leaves {
     }
   }
   dict set nets $net $db_net
-  touch $db_net
 }
 
-# cone cells, each first at the register that it feeds
-set added {}
-foreach entry $eco_cells {
-  lassign $entry name master owner pins
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_[regsub -all {[^A-Za-z0-9_]} $name _]"]
-  if {[dict exists $anchor $owner]} {
-    lassign [dict get $anchor $owner] x y
-  } else {
-    lassign [location [find_inst $owner]] x y
+# A cone cell whose inputs are signals that a start cell of the same type already takes, pin
+# for pin, is not copied: the start cell's output is used. Signals are compared at the root of
+# their buffer trees. This keeps the copied reset and scan_mode gates, and the new loads that
+# they put on the port buffers, out of the patch.
+set roots [dict create]
+proc root {net} {
+  if {[dict exists $::roots $net]} {
+    return [dict get $::roots $net]
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend added $inst
-  foreach {pin net} $pins {
-    if {![dict exists $nets $net]} {
-      dict set nets $net [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9_]} $net _]"]
+  set result $net
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set result [root [$input getNet]]
     }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      puts "ERROR $master has no pin $pin"
-      exit 1
-    }
-    $iterm connect [dict get $nets $net]
   }
+  dict set ::roots $net $result
+  return $result
 }
-say "patch: [llength $added] cone cells copied, [llength $eco_leaves] cone inputs"
+
+proc signature {master pins} {
+  set key [list $master]
+  foreach {pin net} [lsort -stride 2 -index 0 $pins] {
+    lappend key $pin [root $net]
+  }
+  return $key
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_buffer $inst] || [regexp {^(DFF|SDF|ICG|TAP|TIE)} [$master getName]]} continue
+  set output NULL
+  set inputs {}
+  set complete 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {$output ne "NULL"} {
+        set complete 0
+      }
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      if {[$iterm getNet] eq "NULL"} {
+        set complete 0
+      } else {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+  }
+  if {!$complete || $output eq "NULL"} continue
+  dict set start_cells [signature [$master getName] $inputs] $output
+}
+
+# cone cells in order from their inputs, each first at the register that it feeds
+set added {}
+set reused 0
+set waiting $eco_cells
+while {[llength $waiting]} {
+  set later {}
+  foreach entry $waiting {
+    lassign $entry name master owner pins
+    set inputs {}
+    set output ""
+    set outputs 0
+    set ready 1
+    foreach {pin net} $pins {
+      set direction [[[[ord::get_db] findMaster $master] findMTerm $pin] getIoType]
+      if {$direction eq "OUTPUT"} {
+        set output $net
+        incr outputs
+      } elseif {[dict exists $nets $net]} {
+        lappend inputs $pin [dict get $nets $net]
+      } else {
+        set ready 0
+      }
+    }
+    if {!$ready} {
+      lappend later $entry
+      continue
+    }
+    if {[dict exists $anchor $owner]} {
+      set point [dict get $anchor $owner]
+    } else {
+      set point [location [find_inst $owner]]
+    }
+    set key [signature $master $inputs]
+    if {$outputs == 1 && [dict exists $start_cells $key]} {
+      set db_net [nearest_copy [dict get $start_cells $key] $point]
+      dict set nets $output $db_net
+      incr reused
+      continue
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    foreach {pin net} $pins {
+      if {![dict exists $nets $net]} {
+        dict set nets $net [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9_]} $net _]"]
+      }
+      [$inst findITerm $pin] connect [dict get $nets $net]
+    }
+  }
+  if {[llength $later] == [llength $waiting]} {
+    puts "ERROR [llength $later] cone cells have inputs that no cone cell or cone input drives"
+    exit 1
+  }
+  set waiting $later
+}
+say "patch: [llength $added] cone cells copied, $reused taken from start cells of the same inputs, [llength $eco_leaves] cone inputs"
+
 
 # the cones' outputs drive the changed and new registers; the clock gate is built below
 set gate_enables [dict create]
@@ -261,6 +346,7 @@ foreach entry $eco_ends {
   lappend orphans [$iterm getNet]
   $iterm disconnect
   $iterm connect [dict get $nets $net]
+  touch [dict get $nets $net]
 }
 
 # clock gating of the new counter: copies of at most GATE_CLUSTER_SINKS flops, each at the

@@ -77,14 +77,19 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`, run 23's layout, with the views above. Its runs are
-in the run record "Run 23": `make signoff` and `signoff run signoff/hje.toml
---release` from a clean checkout at commit 65df8da, both SIGNOFF PASS, and the
-same two runs from a clean checkout of the tag. Built from an empty folder, the
-tag takes about 2 h 36 min to GDS and 35 minutes more for the views, sign-off
-and own checks on 15 cores at the pinned thread counts (run 23's times).
-Every figure in the table above is the release's. What the release does not
-cover is listed under "Open" above.
+Release 1.0 is commit 104c6e5, run 23's layout, with the views above. Its
+runs are in the run record "Run 23": `make signoff` and `signoff run
+signoff/hje.toml --release` from a clean checkout at commit 65df8da, both
+SIGNOFF PASS, and the same two runs from a clean checkout of 104c6e5. Every
+later commit leaves release 1.0's stage inputs unchanged, so `make signoff`
+on a later checkout builds the same database. Built from an empty folder on
+run 23's machine (15 cores, the pinned thread counts), it took about 2 h 36
+min to GDS and 35 minutes more for the views, sign-off and own checks. These
+times hold for that machine only: another machine took 5 h 29 min for the
+same clean `make signoff` of commit f36939c, with 4,343 s in detailed routing
+and 5,963 s in the ECO stage, and gave the same figures. Every figure in the
+table above is the release's. What the release does not cover is listed under
+"Open" above.
 
 ## Views
 
