@@ -534,9 +534,15 @@ The cone copy (``eco/cones.py``) walks back from the data input of each
 changed and new register, and from the new clock gate's enable, through the
 patched netlist's logic to registers, ports and macro pins. Each cone input
 is taken from the net of its buffer tree nearest the register that it feeds.
-The patched netlist's cones hold 715 cells. The old cones of ``acc_rdata`` and
-``acc_error``, the old read multiplexer among them, are then swept back from
-their registers as far as a cell drives nothing else.
+The patched netlist's cones hold 715 cells. A cone cell whose inputs are
+signals that a start cell of the same type already takes, pin for pin and
+compared at the roots of their buffer trees, is not copied, and the start
+cell's output is used instead. On run 23's database that holds for 217 cells,
+among them the gates that combine ``scan_mode`` and ``core_rst_n``, so that
+no new load lands on the port buffers. The other 498 are copied. The old
+cones of ``acc_rdata`` and ``acc_error``, the old read multiplexer among them,
+are then swept back from their registers as far as a cell drives nothing
+else (229 cells).
 
 Placement
 ~~~~~~~~~
@@ -645,10 +651,11 @@ The ECO has targets of its own, besides every limit of the block.
      - target
      - derivation
    * - cells added
-     - at most 1,660
-     - twice the estimate of 830 logic cells: 715 cone cells, 34 flops and
-       the netlist's clock gate in 2 copies, and about 80 repair buffers
-       (hold buffers on the new scan hops and about ten on the event wire)
+     - at most 1,230
+     - twice the estimate of 614 logic cells: 498 copied cone cells, 34
+       flops and the netlist's clock gate in 2 copies, and about 80 repair
+       buffers (hold buffers on the new scan hops and about ten on the event
+       wire)
    * - start cells moved
      - 0
      - legalization locks every start cell

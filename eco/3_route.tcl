@@ -119,9 +119,10 @@ proc route_round {label} {
   set violations [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
   set left [llength [keepout_conflicts]]
-  say "$label: [llength $keepout] keep-out boxes, $violations routing violations, $left nets with a V1 cut in a keep-out"
-  if {$violations > 0 || $left > 0} {
-    puts "ERROR the $label route left $violations violations and $left nets in a keep-out"
+  set open [unrouted]
+  say "$label: [llength $keepout] keep-out boxes, $violations routing violations, $left nets with a V1 cut in a keep-out, $open nets without wires"
+  if {$violations > 0 || $left > 0 || $open > 0} {
+    puts "ERROR the $label route left $violations violations, $left nets in a keep-out and $open nets without wires"
     exit 1
   }
 }
@@ -141,30 +142,29 @@ proc release_keepout {inst} {
   set ::obstructions $kept
 }
 
-# first route: the patch's nets
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+proc unrouted {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
   }
+  return $count
 }
-say "patch: $unrouted nets without wires"
-global_route -start_incremental
-global_route -end_incremental
+
+# First route: the patch's nets. The patch was made in a session of its own, so an
+# incremental global route would see no change and give the new nets no guides, and the
+# detailed router then leaves them without wires and reports no violation. A full global
+# route gives every net guides; the detailed router keeps the wires that the database holds.
+say "patch: [unrouted] nets without wires"
+global_route
 route_round route_patch
 write_db $::env(ECO_BUILD)/eco_3_route_patch.odb
 extract $::env(ECO_BUILD)/eco_3_route_patch.odb $::env(ECO_BUILD)/eco_3_route_patch.spef
 state "patch routed"
 
-# repair rounds
-for {set round 1} {![good]} {incr round} {
-  if {$round > $::env(ECO_ROUNDS)} {
-    state "ERROR after $::env(ECO_ROUNDS) rounds"
-    exit 1
-  }
-  lassign [snapshot] cells_before nets_before
-
-  # start cells: threshold voltage only
+# setup: cells on the failing paths to SLVT, which keeps their footprint and their wires
+proc swap_setup {} {
   set swapped 0
   for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES) && [slack max] < $::env(ECO_SETUP_MARGIN_PS)} {incr pass} {
     set count 0
@@ -183,15 +183,22 @@ for {set round 1} {![good]} {incr round} {
     incr swapped $count
     if {$count == 0} break
   }
-  state "round $round, $swapped cells to SLVT"
-  if {[good]} break
+  return $swapped
+}
 
-  # new logic: sizing and buffers, with every start cell held
-  foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
+# Repair rounds. New logic is sized and buffered first, with every start cell held, and is
+# routed and extracted again; what setup then still misses is mended by threshold voltage.
+for {set round 1} {![good]} {incr round} {
+  if {$round > $::env(ECO_ROUNDS)} {
+    state "ERROR after $::env(ECO_ROUNDS) rounds"
+    exit 1
   }
+  lassign [snapshot] cells_before nets_before
+
+  # New logic is sized and buffered. Repair removes no buffer, clones no gate and swaps no
+  # pins; a start cell that it resizes gets its own master back unless the new one is its
+  # threshold-voltage twin, whose footprint is the same. Holding the start cells as dont-touch
+  # instead stopped repair_design at RSZ-3006 on a net whose loads were start cells.
   global_route -start_incremental
   est::set_parasitics_src placement
   unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -199,25 +206,37 @@ for {set round 1} {![good]} {incr round} {
     -max_utilization $::env(MAX_UTILIZATION)
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {[slack max] < $::env(ECO_SETUP_MARGIN_PS)} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+      -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   }
   if {[slack min] < $::env(ECO_HOLD_MARGIN_PS)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
       -max_utilization $::env(MAX_UTILIZATION)
   }
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+  set restored 0
+  dict for {name master} $cells_before {
+    if {[dict exists $new_cells $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "ERROR repair removed the start cell $name"
+      exit 1
+    }
+    set now [[$inst getMaster] getName]
+    if {$now eq $master || [regsub {_ASAP7_75t_S?L$} $now {} ] eq [regsub {_ASAP7_75t_S?L$} $master {}]} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
   }
+  state "round $round repaired, $restored start cells given their master back"
 
   # what changed, legalised with every start cell locked
   lassign [snapshot] cells_after nets_after
   set changed {}
   dict for {name master} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $master} {
+    if {![dict exists $cells_before $name]} {
+      dict set new_cells $name 1
       lappend changed $name
-      if {![dict exists $cells_before $name]} {
-        dict set new_cells $name 1
-      }
+    } elseif {[dict exists $new_cells $name] && [dict get $cells_before $name] ne $master} {
+      lappend changed $name
     }
   }
   set status [dict create]
@@ -258,6 +277,10 @@ for {set round 1} {![good]} {incr round} {
   write_db $::env(ECO_BUILD)/eco_3_route_round$round.odb
   extract $::env(ECO_BUILD)/eco_3_route_round$round.odb $::env(ECO_BUILD)/eco_3_route_round$round.spef
   state "round $round routed"
+  if {![good]} {
+    set swapped [swap_setup]
+    state "round $round, $swapped cells to SLVT"
+  }
 }
 
 # Hold that the last route left: SLVT cells back to LVT where setup keeps its guard. The
