@@ -660,5 +660,8 @@ The ECO has targets of its own, besides every limit of the block.
      - 0
      - legalization locks every start cell
    * - nets rerouted
-     - at most NETS_GOAL
-     - NETS_DERIVATION
+     - at most 2,530
+     - the 2,296 nets that sign-off found rerouted after a trial of the
+       ECO on a copy of run 23's database, and 10% for the router's
+       choices, since its neighbours' wires move with every route; the
+       trial touched 1,037 nets itself (832 in the patch, 205 in repair)

@@ -34,8 +34,10 @@ eco-source:
 eco-synth: eco-source
 	$(MAKE) --no-print-directory $(ECO_BUILD)/1_synth.v
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/1_synth.v: FORCE
 	$(call eco_stage,eco_1_synth,$(ECO_RTL_FILES) flow/1_synth.tcl,$(filter-out RTL_FILES,$(synth_settings)) ECO_RTL_FILES,BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)' yosys -c flow/1_synth.tcl)
+endif
 
 .PHONY: eco-patch
 eco-patch: $(ECO_BUILD)/eco_2_patch.odb
@@ -46,14 +48,18 @@ ECO_LIBERTY = $(wildcard $(ECO_BUILD)/lib/*.lib) $(wildcard $(PLATFORM_DIR)/lib/
 # flag of a register access, whose decode gains address 0x15 and whose ID bits change
 ECO_CHANGED := acc_rdata* acc_error*
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v FORCE
 	$(call eco_stage,eco_cones,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v eco/cones.py,ECO_CHANGED MACRO_CELLS,\
 	  python3 eco/cones.py --netlist $(ECO_BUILD)/1_synth.v --release $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --macros $(MACRO_CELLS) --changed $(foreach pattern,$(ECO_CHANGED),'$(pattern)') --out $@)
+endif
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/eco_2_patch.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/cones.tcl FORCE
 	$(call eco_stage,eco_2_patch,$(BUILD)/6_final.odb $(ECO_BUILD)/cones.tcl flow/load_corners.tcl eco/2_patch.tcl,$(library_settings) CLOCK_GATE_CELL GATE_CLUSTER_SINKS GATE_CLUSTER_SPAN,\
 	  ECO_START=$(BUILD)/6_final.odb ECO_BUILD=$(ECO_BUILD) BUILD=$(ECO_BUILD) $(OPENROAD) eco/2_patch.tcl)
+endif
 
 # repair rounds of the ECO's route stage, each legalised and routed again
 ECO_ROUNDS := 3
@@ -65,26 +71,33 @@ eco_route_settings := ECO_ROUNDS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD
 eco-route: $(ECO_BUILD)/6_3_swap.odb
 
 # The route stage writes its routed, filled database under the name that the final stage reads.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/6_3_swap.odb: $(ECO_BUILD)/eco_2_patch.odb FORCE
 	$(call eco_stage,eco_3_route,$< $(ECO_BUILD)/cones.tcl flow/load_corners.tcl flow/extract.tcl flow/route_retry.tcl \
 	  eco/keepout.tcl eco/3_route.tcl $(FLOW_SDC),$(library_settings) $(eco_route_settings),\
 	  ECO_BUILD=$(ECO_BUILD) BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/3_route.tcl)
+endif
 
 # final database, GDS and views of the ECO, by the release's own final stage and scripts
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_3_swap.odb FORCE
 	$(call eco_stage,eco_6_final,$< flow/load_corners.tcl flow/7_final.tcl $(FLOW_SDC),$(library_settings) $(final_settings),\
 	  BUILD=$(ECO_BUILD) $(OPENROAD) flow/7_final.tcl)
+endif
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb FORCE
 	$(call eco_stage,eco_6_final_gds,$< flow/gds.py,PLATFORM_DIR MAIN_VT EXTRA_VT MACRO_CELLS DESIGN,\
 	  klayout -zz -rd build=$(ECO_BUILD) -rd platform=$(PLATFORM_DIR) -rd design=$(DESIGN) -rd vts='$(MAIN_VT) $(EXTRA_VT)' -rd macros='$(MACRO_CELLS)' -r flow/gds.py)
+endif
 
 .PHONY: eco eco-views eco-views-publish eco-views-check eco-views-check-bad eco-clock-check eco-own-checks
 eco: eco-source
 	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.gds
 
 # The release's targets run on the ECO's folder; none of them names a stage as a prerequisite
-# once the final database is given as made.
+# once the final database is given as made. The ECO's own stage rules stand aside there, since
+# their targets then share names with the release's.
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb BUILD=$(ECO_BUILD)
 
 eco-views:
@@ -125,3 +138,10 @@ eco-cones-bad: eco-synth $(BUILD)/1_synth.v
 	  && grep -q '^missing: exit 1' $(ECO_BUILD)/bad/cones.log && grep -q '^ERROR register acc_done_extra$$_SDFF_PN0_ of release 1.0 is missing' $(ECO_BUILD)/bad/cones.log \
 	  || { echo "the cone copy did not stop as expected"; exit 1; }
 	@echo "the cone copy stopped on both bad inputs, as expected"
+
+# The [frozen] table of the ECO's configuration, written from the patch stage's reports and
+# committed with the configuration.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/eco_2_patch.odb
+	python3 eco/frozen.py --removed $(ECO_BUILD)/reports/eco_removed.txt --cones $(ECO_BUILD)/cones.tcl \
+	  --start $(BUILD)/6_final.odb --out signoff/hje_eco.frozen.toml

@@ -1,4 +1,4 @@
-include = ["signoff/hje.limits.toml", "signoff/hje.sources.toml"]
+include = ["signoff/hje.limits.toml", "signoff/hje.sources.toml", "signoff/hje_eco.frozen.toml"]
 name = "hje-eco"
 design = "eco/design.json"
 
@@ -89,3 +89,16 @@ built = "build/hje_eco/views/hje.lef"
 [[rebuilt]]
 committed = "views/eco/hje_*.lib"
 built = "build/hje_eco/views/hje_*.lib"
+
+# Release 1.1 ECO targets (Jigsaw-HJE implementation plan, section Release 1.1 ECO)
+[[goal]]
+figure = "cells_added"
+max = 1230
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2530
