@@ -263,3 +263,59 @@ scan port budgets of ``hje_shift.sdc``, 4.0 ns in and out of the 10 ns period.
 A model of ``shift`` written from the kit's Liberty would be wrong, because
 OpenSTA passes no rising edge through a clock gate whose test enable is held at
 1. At SS such a model had clock to output arcs on four of the 156 outputs.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's layout. It adds ``MISS_COUNT`` at
+ring address 0x15 and reads 0x484A4502 from ``ID`` (Jigsaw-HJE interface,
+section Registers). The outline, the pins and their order, the power grid,
+the port budgets and every other register are those of release 1.0, so the
+block drops into the same place at the top level. Its abstract and timing
+models are committed in ``views/eco`` and are written by ``make eco-views``
+into ``build/hje_eco/views``.
+
+Three chains are longer, since the 34 new flops join the chains of the
+registers beside them. ``count_miss`` is on chain 4, ``regs.miss_increment``
+on chain 7 and the counter on chain 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.0
+     - release 1.1
+     - inverting in release 1.1
+   * - 4
+     - 683
+     - 684
+     - no
+   * - 7
+     - 682
+     - 683
+     - yes
+   * - 14
+     - 683
+     - 715
+     - yes
+
+A shift of every chain therefore takes 715 cycles, 32 more than in release
+1.0. The other chains keep their lengths and polarity.
+
+The clock tree paths of the release 1.1 models move by less than 0.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` tree
+     - ``ring_clk`` tree
+   * - SS
+     - 211.8 to 312.4 ps
+     - 54.1 to 79.1 ps
+   * - TT
+     - 168.2 to 254.2 ps
+     - 42.9 to 65.3 ps
+   * - FF
+     - 145.5 to 225.7 ps
+     - 36.8 to 58.6 ps

@@ -145,3 +145,11 @@ eco-cones-bad: eco-synth $(BUILD)/1_synth.v
 eco-frozen: $(ECO_BUILD)/eco_2_patch.odb
 	python3 eco/frozen.py --removed $(ECO_BUILD)/reports/eco_removed.txt --cones $(ECO_BUILD)/cones.tcl \
 	  --start $(BUILD)/6_final.odb --out signoff/hje_eco.frozen.toml
+
+# the ECO's cells on the final placement, for the run record
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(ECO_LOGS)
+	BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) eco/picture.tcl \
+	  > $(ECO_LOGS)/picture.log 2>&1 || { tail -n 20 $(ECO_LOGS)/picture.log; exit 1; }
+	@ls -l $(ECO_BUILD)/hje_eco.png
