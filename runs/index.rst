@@ -248,3 +248,33 @@ clocks and placement parasitics, so hold is not judged there.
      - 0 (sampled)
      - 9,200 um2
      - r14_release
+   * - 24a to 24d
+     - ECO trials on copies of run 23's database, ae92b3b to bdd86da
+     - ECO route stage, stopped (DRT-1231, nets left without wires, RSZ-3006)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - stopped
+     - not judged
+     - r15_release_1_1
+   * - 24e
+     - ECO trial on a copy of run 23's database, 2dfc1e5
+     - ECO GDS and views
+     - +19.9 (ECO extraction)
+     - 0
+     - +11.5 (ECO extraction, FF)
+     - 0
+     - 0 (router)
+     - not judged
+     - r15_release_1_1
+   * - 25
+     - f36939c clean clone, 9dccd20 from sign-off on
+     - GDS of release 1.0 and of the ECO, whole sign-off of both, release 1.1
+     - +19.9 (signoff, ECO)
+     - 0
+     - +11.5 (signoff, ECO, FF)
+     - 0
+     - 0 (sampled)
+     - 9,256 um2
+     - r15_release_1_1

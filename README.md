@@ -11,18 +11,23 @@ Yosys and OpenROAD scripts, around 16 SRAM macros.
 
 ## Status
 
-The block is signed off. On run 23's database at commit 65df8da, `make
-signoff` from a clean checkout ended "SIGNOFF PASS hje: 29 passed; not
-applicable: lock, frozen, antenna, levels, faults" with every own check
-passing ("signoff: 8 passed, 0 failed"), and `signoff run signoff/hje.toml
---release` ended "SIGNOFF PASS hje: 29 passed". `signoff/pending` is empty.
+Two releases are signed off. Release 1.0 (commit 104c6e5) is the block as
+first built. Release 1.1 adds the `MISS_COUNT` register and a new `ID` value
+as a functional ECO on release 1.0's routed database (see "Release 1.1"
+below). Run 25, a clean `make signoff` at commit 9dccd20, rebuilt release 1.0
+and then the ECO and ended "SIGNOFF PASS hje: 28 passed" and "SIGNOFF PASS
+hje-eco: 29 passed", with every own check passing on both databases
+("signoff: 15 passed, 0 failed"). `signoff/pending` is empty.
 
-Run 23 is a clean rebuild from a fresh clone (every stage from an empty build
-folder, `env -i` with an empty home, four threads and seven for routing) of
-the flow that commit 1e97c78 holds; every later commit leaves the stage inputs
-unchanged (run record "Run 23"). The RTL is frozen at commit 90344f0. Figures
+Run 23 is the clean rebuild of release 1.0 from a fresh clone (every stage
+from an empty build folder, `env -i` with an empty home, four threads and
+seven for routing) of the flow that commit 1e97c78 holds; every later commit
+leaves release 1.0's stage inputs unchanged, and run 25 rebuilt its databases
+bit for bit (run record "Runs 24 and 25"). The RTL of release 1.0 is frozen
+at commit 90344f0, and release 1.1's change is a patch in `eco/`. Figures
 below name the run that made them; the runs are in `runs/`, and
-`runs/signoff.csv` holds run 23's recorded figures.
+`runs/signoff.csv` holds run 25's recorded figures of both configurations.
+The table gives release 1.0; release 1.1's are in its own section.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -48,7 +53,7 @@ below name the run that made them; the runs are in `runs/`, and
 
 ### Closed and open
 
-Closed since run 18 (run record "Run 23"):
+Closed for release 1.0 since run 18 (run record "Run 23"):
 
 - The clock tree leaves out two stages that stood within 21 um of the next
   and builds its gates in SLVT: insertion at SS fell from 310.4 to 342.4 ps to
@@ -60,20 +65,35 @@ Closed since run 18 (run record "Run 23"):
 - The ECO stage reads the SDC after the SPEF, estimates the nets that repair
   changes, and stops when its repair changes nothing while setup is below zero
   (`make eco-check-bad`).
-- An ECO's detailed route that stops at DRT-1231 destroys the wires of the
-  named pins' nets and routes again (`make route-retry-bad`). Run 23's routes
-  did not stop there, so the retry has only been run with a stand-in router.
-- Two clean builds of the same commit gave bit-for-bit equal databases up to
-  global route.
+- Two clean builds gave bit-for-bit equal databases: runs 23 and 25 from
+  `4_3_dplace.odb` to `6_final.odb`.
+
+Closed for release 1.1 (run record "Runs 24 and 25"):
+
+- Release 1.1 is signed off, built by script on release 1.0's database, with
+  no start cell moved and every target of the ECO met.
+- The ECO's trials found four faults in their own scripts, each fixed before
+  run 25: renamed counter flops, copied reset gates beside the port buffers,
+  new nets left without wires by an incremental global route, and repair
+  stopped by dont-touch start cells.
 
 Open:
 
-- Setup at SS passes by 9.3 ps, 0.7% of the period (run 18: 13.5 ps).
-- 249 of the die's 435 DRC windows have not been checked on run 23's GDS;
-  sign-off's draw and five seeded draws covered 186, all clean.
-- The route retry has run only against a stand-in router.
+- Release 1.0's setup at SS passes by 9.3 ps, 0.7% of the period; release
+  1.1's by 19.9 ps.
+- DRC is sampled. On release 1.0's GDS, 249 of the die's 435 windows have not
+  been checked; sign-off's draw and five seeded draws covered 186, all clean.
+  On release 1.1's GDS, the sign-off draw and five seeded draws covered 183
+  windows, all clean, among them 92 of the 98 that hold ECO cells or rerouted
+  clock wires; the other six and 252 windows in all are unchecked.
+- The route retry (`make route-retry-bad`) met a real DRT-1231 in three ECO
+  trials (run 24a to 24c) and destroyed the named net's wires each time, but
+  each trial was stopped during the second route, so no retried route has
+  been seen to finish. The final ECO route needed no retry.
 - The `core_clk` trunk takes 216.3 ps to its tap buffer against the plan's
   150 ps share; the whole insertion is within its limit.
+- Release 1.1's longest scan chain is 715 flops against 683, so a shift takes
+  4.7% longer (plan, section Release 1.1 ECO).
 
 ## Release 1.0
 
@@ -90,6 +110,53 @@ same clean `make signoff` of commit f36939c, with 4,343 s in detailed routing
 and 5,963 s in the ECO stage, and gave the same figures. Every figure in the
 table above is the release's. What the release does not cover is listed under
 "Open" above.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with `MISS_COUNT` at ring address 0x15 and `ID`
+reading 0x484A4502 (Jigsaw-HJE interface, section Registers). It is a
+functional ECO on release 1.0's final database: `make eco` applies the RTL and
+testbench patches in `eco/` to a copy of the sources, synthesizes the copy
+with release 1.0's settings and runs the ECO stages (`eco/2_patch.tcl`,
+`eco/3_route.tcl`, then release 1.0's final stage) into `build/hje_eco`. Its
+configuration is `signoff/hje_eco.toml`, with the same limits, a `[frozen]`
+table against release 1.0's database and the ECO's own targets (plan, section
+Release 1.1 ECO). Its views are in `views/eco`. Release 1.1 is run 25's ECO
+database, built by commit 9dccd20's scripts; later commits change no stage
+input. The picture `runs/hje_eco.png` shows its placement with the cells that
+the patch added highlighted, most of them in the registers unit at the
+south-east corner.
+
+In run 25, `make signoff` gave "SIGNOFF PASS hje-eco: 29 passed; not
+applicable: lock, antenna, levels, faults, record", and every own check
+passed on the ECO's database. `signoff run signoff/hje_eco.toml --release`
+ended "SIGNOFF PASS hje-eco: 30 passed; not applicable: lock, antenna, levels, faults".
+
+| target | specification or aim | measured | run, check |
+| --- | --- | --- | --- |
+| cells added by the ECO | at most 1,230, twice the plan's estimate | 653 (229 removed, 33 start cells swapped to SLVT) | run 25, `signoff` frozen |
+| start cells moved | 0 | 0 | run 25, `signoff` frozen |
+| nets rerouted | at most 2,530, the trial's figure and 10% | 2,296 | run 25, `signoff` frozen |
+| placement, pins, outline, clock tree of release 1.0 | unchanged but for the listed cells and sinks | unchanged | run 25, `signoff` frozen |
+| core clock at SS | 1.25 ns, no negative slack | setup +19.9 ps at SS, hold +11.5 ps at FF, extracted, met | run 25, `signoff` slack |
+| shift | 10 ns | setup +655.3 ps at SS | run 25, `signoff` slack |
+| probe latency, chain link, throughput | 15 and 9 cycles, 2.0 cycles an operation | 13, 7, 1.156 | run 25, bench |
+| core clock insertion and skew | at most 350 ps and 80 ps at SS | 277.2 to 309.9 ps, 32.7 ps (release 1.0: 276.4 to 309.5 ps, 33.1 ps) | run 25, `make eco-clock-check` |
+| clock slew | 60 ps | 39.5 ps at most | run 25, `signoff` clocks |
+| slew and capacitance | at most 0.32 ns and 23.04 fF | 0 pins over | run 25, `signoff` electrical |
+| SLVT share | at most 32% of cells | 6.73% of 55,587 cells | run 25, `make eco-own-checks` |
+| scan | 16 chains, no clock mixed | 815 bits through every chain; chains 4, 7 and 14 at 684, 683 and 715 flops | run 25, `make eco-own-checks` |
+| line and branch coverage | 90% | 99.72% and 99.70% | run 25, `signoff` coverage |
+| mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | run 25, `signoff` mutants |
+| equivalence | the patched RTL's netlist | every register | run 25, `signoff` equiv |
+| static IR drop | at most 3% per rail | 1.78% | run 25, `signoff` ir |
+| DRC, LVS | clean | 0 markers in 183 sampled windows of 435, 92 of the 98 that hold ECO cells or rerouted clock wires; LVS clean | run 25, `signoff` drc (with `--seed` 1 to 5) and lvs |
+| views | models equal to the block's timing | every port edge within 3 ps at SS, TT and FF, at most 1.11 ps apart | run 25, `make eco-views-check` |
+| power | no target | 95.91 mW on the workload at TT | run 25, `signoff` power |
+
+From a clean checkout, `make signoff` took 2 h 3 min to release 1.0's GDS and
+1 h 39 min more for release 1.0's views, sign-off and own checks, the ECO
+(45 min), and the ECO's views, sign-off and own checks, on run 25's machine.
 
 ## Views
 
@@ -123,8 +190,9 @@ within 3 ps. `make views-check-bad` shows two spoiled models failing it.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per flow stage, settings by stage, checks, views and generated tables |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | release 1.1: the RTL and testbench patches, the cone copy, the ECO stages and their make rules |
 | `tests/` | the project's own checks and the bad inputs that show them failing |
-| `views/` | the committed abstract and timing models, generated by `make views` |
+| `views/` | the committed abstract and timing models, generated by `make views`, and release 1.1's in `views/eco` |
 | `doc/` | specification, plan, integration notes, bus plan, design review, verification |
 | `runs/` | table of runs, a record of each run that decided something, the sign-off record and the layout pictures |
 
@@ -146,10 +214,14 @@ optimization, rather than the source files.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench and mutants in `signoff`, the flow through detailed placement with its checks and the route retry's bad case, `signoff --early` on the placed database, and the project's own checks on it |
+| `make ci` | the test command: lock, design, bench and mutants in `signoff`, the flow through detailed placement with its checks and the route retry's bad case, `signoff --early` on the placed database, the project's own checks on it, the cone copy's bad inputs and release 1.1's lock, design and bench |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement, scan stitching by location, repair |
 | `make gds` | clock tree (with the scan chains stitched again in clock-tree order and the test-enable trees), global and detailed routing, the ECO stage on the routed database, the metal ECO stage, the swap stage, final database and netlist, GDS |
-| `make signoff` | everything to GDS, the views, then `signoff` in full and the project's own checks (clock check, ECO stage's repair check, scan shift, four-state reset, Vt mix, views check, each with its bad case) |
+| `make signoff` | everything to GDS, the views, then `signoff` in full and the project's own checks (clock check, ECO stage's repair check, scan shift, four-state reset, Vt mix, views check, each with its bad case); then release 1.1's ECO, its views, `signoff` on its configuration and the same own checks on its database |
+| `make eco` | release 1.1: patched sources (`make eco-source`), their synthesis, the cone copy, the patch and route stages, final database and GDS in `build/hje_eco` |
+| `make eco-views`, `eco-clock-check`, `eco-own-checks`, `eco-views-check` | release 1.0's targets on the ECO's database |
+| `make eco-frozen` | the `[frozen]` table of the ECO's configuration, `signoff/hje_eco.frozen.toml`, from the patch stage's reports |
+| `make eco-picture` | the ECO's cells on the final placement, `build/hje_eco/hje_eco.png` |
 | `make views` | the hand-off views from the final database |
 | `make bus-plan` | the bus plan table, `doc/bus_plan.rst`, from the final database |
 | `make pin-table` | the pin table, `doc/pins.rst`, from the final database |
