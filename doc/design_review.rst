@@ -287,7 +287,7 @@ record "Release 1.1 ECO".
        again, count as added cells against the target.
      - minor
      - Fill is placed again after the last route. Sign-off counts logic
-       cells only (751 added after the trial patch).
+       cells only (653 added in run 25, fill not among them).
      - ``frozen`` figures; ``drc``, ``lvs``
    * - E11
      - The router moves clock trunk wires and the new gates load two
