@@ -200,11 +200,11 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
 Release 1.1 ECO
 ---------------
 
-The plan's ECO section was reviewed twice before the ECO was built: once by
-reading the plan of the ECO stages, and once by a reviewer who had only the
-requirements, the plan and the interface. Rows E1 to E5 come from the first,
-E6 to E15 from the second. The runs named here are described in the run
-record "Release 1.1 ECO".
+The ECO was reviewed twice: once by reading the plan of the ECO stages before
+they were written, and once in a review that had only the requirements, the
+plan and the interface, while the first trials ran. Rows E1 to E5 come from
+the first, E6 to E15 from the second. The runs named here are described in
+the run record "Runs 24 and 25".
 
 .. list-table::
    :header-rows: 1
