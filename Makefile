@@ -1,10 +1,13 @@
 SHELL := /bin/bash
 include flow/settings.mk
+# A speed grade's own settings, after the release's (make GRADE=g900 ...; g900/g900.mk).
+ifneq ($(GRADE),)
+include $(GRADE)/settings.mk
+endif
 export
 
 LOGS := $(BUILD)/logs
-SDC_FUNC := constraints/hje_func.sdc
-FLOW_SDC := $(SDC_FUNC) constraints/hje_common.sdc
+FLOW_SDC := $(SDC_FUNC) $(SDC_COMMON)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 synth_settings := DESIGN RTL_FILES SYNTH_PERIOD_PS MAIN_VT MACRO_CELLS FLOP_CELLS DONT_USE TIE_HI TIE_LO ABC_DRIVER ABC_LOAD_FF
@@ -133,7 +136,10 @@ route-retry-bad: $(CHECKED_DB)
 ci-flow: check-flow check-floorplan check-floorplan-bad route-retry-bad
 
 include flow/backend.mk
+ifeq ($(GRADE),)
 include eco/eco.mk
+endif
+include g900/g900.mk
 
 model:
 	$(MAKE) -C model

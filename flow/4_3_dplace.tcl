@@ -1,6 +1,6 @@
 set stage_input $::env(BUILD)/4_2_repair.odb
 source flow/load.tcl
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
 

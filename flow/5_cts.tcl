@@ -1,6 +1,6 @@
 set stage_input $::env(BUILD)/4_3_dplace.odb
 source flow/load_corners.tcl
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
 
@@ -398,7 +398,7 @@ puts "clock tree: $split leaf buffers added where a leaf was wider than its clus
 detailed_placement
 
 set ::clock_tree_built 1
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 proc latency {pin} {

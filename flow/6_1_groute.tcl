@@ -4,7 +4,7 @@ source flow/load_corners.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
 set ::clock_tree_built 1
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 
 proc report_slack {label} {

@@ -44,7 +44,7 @@ proc route_violations {} {
 # the SDC is read, so the SDC is read on the extracted parasitics, as signoff reads it. Read
 # ahead of the SPEF, it put the port paths of run 14's final database up to 13 ps off signoff's.
 extract $::stage_input $::env(BUILD)/6_2_eco_in.spef
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 set setup [slack max]
 set hold [slack min]
 set violations [route_violations]

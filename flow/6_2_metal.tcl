@@ -191,7 +191,7 @@ proc keepout_conflicts {} {
 extract $::stage_input $::env(BUILD)/6_2_metal_in.spef
 # The port budgets count from the register nearest the mean clock arrival, picked as the SDC
 # is read, so the SDC is read on the extracted parasitics, as in the ECO stage.
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 puts [format "extracted: setup WNS %.1f ps, hold WNS %.1f ps" [slack max] [slack min]]
 
 # nets over the slew limit, by their driver

@@ -20,7 +20,7 @@ foreach corner {ss ff} {
 }
 # The port budgets count from the register nearest the mean clock arrival, picked as the SDC
 # is read, so the SDC is read on the extracted parasitics, as in the ECO stage.
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 
 proc slack {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]

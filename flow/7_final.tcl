@@ -26,7 +26,7 @@ foreach corner {ss ff} {
 }
 # The port budgets count from the register nearest the mean clock arrival, picked as the SDC
 # is read, so the SDC is read on the extracted parasitics, as in the ECO stage.
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 
 set report [open $::env(BUILD)/reports/final.txt w]
 proc say {line} {

@@ -191,7 +191,7 @@ VIEWS_TOLERANCE_PS := 3
 # and they are written again only when the digest of the final database, the scripts and
 # the constraints changes.
 VIEW_INPUTS := $(VIEW_SOURCES) flow/views.tcl flow/abstract.tcl flow/load_one_corner.tcl \
-  constraints/hje_func.sdc constraints/hje_shift.sdc constraints/hje_common.sdc
+  $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 views: $(VIEWS_DIR)/hje_ff.lib
 
 $(VIEWS_DIR)/hje_ff.lib: FORCE
@@ -207,8 +207,9 @@ views-write:
 	cp $(BUILD)/6_final.v $(VIEWS_DIR)/hje.v
 	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/6_final.spef $(VIEWS_DIR)/hje_$$corner.spef; done
 	@for mode in func shift; do \
-	  { echo "# constraints/hje_$$mode.sdc with constraints/hje_common.sdc inlined, written by make views"; \
-	    sed -e '/^source constraints\/hje_common.sdc$$/{r constraints/hje_common.sdc' -e 'd}' constraints/hje_$$mode.sdc; } \
+	  if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
+	  { echo "# $$sdc with $(SDC_COMMON) inlined, written by make views"; \
+	    sed -e '\#^source $(SDC_COMMON)$$#{r $(SDC_COMMON)' -e 'd}' $$sdc; } \
 	    > $(VIEWS_DIR)/hje_$$mode.sdc; \
 	  ! grep -q '^source constraints' $(VIEWS_DIR)/hje_$$mode.sdc || { echo "FAIL hje_$$mode.sdc still sources a file"; exit 1; }; \
 	done

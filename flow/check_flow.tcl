@@ -24,7 +24,7 @@ proc sta::sta_warn {id message} {
   sta::sta_warn_logged $id $message
 }
 set mode $::env(CHECK_MODE)
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/hje_$mode.sdc"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_[string toupper $mode])}]
 read_sdc $sdc
 verdict "sdc-unmatched ($mode)" $unmatched
 

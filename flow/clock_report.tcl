@@ -9,7 +9,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 
 set clock core_clk
 set max_insertion $::env(CLOCK_MAX_INSERTION_PS)

@@ -1,6 +1,6 @@
 set stage_input [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$::env(BUILD)/4_3_dplace.odb"}]
 source flow/load.tcl
-read_sdc constraints/hje_func.sdc
+read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 set out [open $::env(BUILD)/reports/placed.txt w]

@@ -13,7 +13,7 @@ if {[info exists ::env(SCAN_SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
-read_sdc constraints/hje_$::env(SCAN_MODE).sdc
+read_sdc $::env(SDC_[string toupper $::env(SCAN_MODE)])
 sta::worst_slack_cmd min
 
 set block [ord::get_db_block]

@@ -17,6 +17,11 @@ TIE_LO := TIELOx1_ASAP7_75t_L L
 ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD_FF := 3.898
 
+# constraints of the two modes, and the part that both source
+SDC_FUNC := constraints/hje_func.sdc
+SDC_SHIFT := constraints/hje_shift.sdc
+SDC_COMMON := constraints/hje_common.sdc
+
 # floorplan
 CORE_UTILIZATION := 52
 # Outline fixed at RTL freeze (commit 90344f0): 52% of the core at the floorplan gave a die

@@ -1,0 +1,48 @@
+# Every setup endpoint of a routed database, timed at the slow corner with its extracted
+# parasitics under the constraints that ENDPOINT_SDC names: slack, startpoint and endpoint of
+# the worst path into each endpoint below ENDPOINT_SLACK_PS, one line each, and a summary by
+# unit pair. The 900 MHz grade's list of paths to mend comes from this report on release 1.1's
+# final database (Jigsaw-HJE implementation plan, section 900 MHz grade).
+set ::env(VIEWS_CORNER) ss
+source flow/load_one_corner.tcl
+read_db $::env(ENDPOINT_DB)
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+read_spef $::env(ENDPOINT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ENDPOINT_SDC)
+set limit $::env(ENDPOINT_SLACK_PS)
+set out [open $::env(ENDPOINT_REPORT) w]
+
+# the unit of a register or port: its first name component, with array indices dropped
+proc unit {name} {
+  regsub {/[^/]+$} $name {} name
+  set first [lindex [split $name .] 0]
+  regsub -all {\[[0-9]+\]} $first {} first
+  regsub {\\} $first {} first
+  return $first
+}
+
+set count 0
+set worst 1e9
+array set pairs {}
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $limit]
+foreach path $paths {
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts $out [format "%8.1f  %s  ->  %s" $slack $start $end]
+  incr count
+  if {$slack < $worst} { set worst $slack }
+  set key "[unit $start] -> [unit $end]"
+  if {![info exists pairs($key)]} { set pairs($key) [list 0 1e9] }
+  lassign $pairs($key) n w
+  set pairs($key) [list [incr n] [expr {min($w, $slack)}]]
+}
+close $out
+puts "endpoints below $limit ps: $count, worst [format %.1f $worst] ps"
+foreach key [lsort [array names pairs]] {
+  lassign $pairs($key) n w
+  puts [format "pair %-60s %6d endpoints, worst %8.1f ps" $key $n $w]
+}

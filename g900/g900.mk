@@ -1,0 +1,17 @@
+# Release 2.0, the 900 MHz grade: release 1.1's sources with the grade's RTL patch, built by
+# the release's own stage rules in build/hje_900 (make GRADE=g900 TARGET, or make g900-TARGET).
+G900_BUILD ?= build/hje_900
+G900_PATCHES := eco/rtl.patch eco/tb.patch g900/rtl.patch
+
+.PHONY: g900-source
+# patched copies of the rtl and testbench: release 1.1's patches, then the grade's
+g900-source:
+	@rm -rf $(G900_BUILD)/src.new && mkdir -p $(G900_BUILD)/src.new && cp -r rtl tb $(G900_BUILD)/src.new/
+	@for patch in $(G900_PATCHES); do patch -s -p1 -d $(G900_BUILD)/src.new < $$patch || exit 1; done
+	@find $(G900_BUILD)/src.new -name '*.orig' -delete
+	@if [ -d $(G900_BUILD)/src ] && diff -r -q $(G900_BUILD)/src $(G900_BUILD)/src.new > /dev/null; then rm -rf $(G900_BUILD)/src.new; \
+	  else rm -rf $(G900_BUILD)/src && mv $(G900_BUILD)/src.new $(G900_BUILD)/src && echo "g900-source: patched copies in $(G900_BUILD)/src"; fi
+
+# any target of the release's Makefile, made for the grade from freshly patched sources
+g900-%: g900-source
+	$(MAKE) --no-print-directory GRADE=g900 $*
