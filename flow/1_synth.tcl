@@ -64,7 +64,7 @@ foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
 abc {*}$liberty_args {*}$dont_use -constr $constr -D $::env(SYNTH_PERIOD_PS) \
-  -script "+strash;dch;map {D};topo;stime -c;buffer -c;upsize {D};dnsize {D}"
+  -script $::env(ABC_SCRIPT)
 
 splitnets
 opt_clean -purge

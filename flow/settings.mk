@@ -16,6 +16,7 @@ TIE_HI := TIEHIx1_ASAP7_75t_L H
 TIE_LO := TIELOx1_ASAP7_75t_L L
 ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD_FF := 3.898
+ABC_SCRIPT := +strash;dch;map {D};topo;stime -c;buffer -c;upsize {D};dnsize {D}
 
 # constraints of the two modes, and the part that both source
 SDC_FUNC := constraints/hje_func.sdc

@@ -1,17 +1,24 @@
-# Every setup endpoint of a routed database, timed at the slow corner with its extracted
-# parasitics under the constraints that ENDPOINT_SDC names: slack, startpoint and endpoint of
-# the worst path into each endpoint below ENDPOINT_SLACK_PS, one line each, and a summary by
-# unit pair. The 900 MHz grade's list of paths to mend comes from this report on release 1.1's
-# final database (Jigsaw-HJE implementation plan, section 900 MHz grade).
+# Slack, startpoint and endpoint of the worst path into every endpoint below ENDPOINT_SLACK_PS
+# at the slow corner, and a count by unit pair. A routed database is timed with its extracted
+# parasitics (ENDPOINT_SPEF), a placed one with estimated parasitics and ideal clocks.
 set ::env(VIEWS_CORNER) ss
 source flow/load_one_corner.tcl
 read_db $::env(ENDPOINT_DB)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-read_spef $::env(ENDPOINT_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(ENDPOINT_SDC)
+# Without an extraction, parasitics are estimated from placement, and clocks are ideal
+# until the tree is built.
+set ::clock_tree_built [expr {[info exists ::env(ENDPOINT_TREE)] && $::env(ENDPOINT_TREE)}]
+if {$::env(ENDPOINT_SPEF) ne ""} {
+  read_spef $::env(ENDPOINT_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(ENDPOINT_SDC)
+} else {
+  read_sdc $::env(ENDPOINT_SDC)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+}
 set limit $::env(ENDPOINT_SLACK_PS)
 set out [open $::env(ENDPOINT_REPORT) w]
 
@@ -19,8 +26,8 @@ set out [open $::env(ENDPOINT_REPORT) w]
 proc unit {name} {
   regsub {/[^/]+$} $name {} name
   set first [lindex [split $name .] 0]
+  regsub {\$_.*$} $first {} first
   regsub -all {\[[0-9]+\]} $first {} first
-  regsub {\\} $first {} first
   return $first
 }
 

@@ -15,3 +15,15 @@ g900-source:
 # any target of the release's Makefile, made for the grade from freshly patched sources
 g900-%: g900-source
 	$(MAKE) --no-print-directory GRADE=g900 $*
+
+# every setup endpoint of release 1.1's final database below 0 ps at the grade's period, the
+# list of paths that the grade's RTL and flow must mend
+G900_ENDPOINT_DB ?= build/hje_eco/6_final.odb
+.PHONY: g900-endpoints
+g900-endpoints:
+	@mkdir -p $(G900_BUILD)/reports $(G900_BUILD)/logs
+	@test -s $(G900_ENDPOINT_DB) || { echo "FAIL $(G900_ENDPOINT_DB) is missing"; exit 1; }
+	ENDPOINT_DB=$(G900_ENDPOINT_DB) ENDPOINT_SPEF=$(G900_ENDPOINT_DB:.odb=.spef) ENDPOINT_SDC=constraints/hje_900_func.sdc \
+	  ENDPOINT_SLACK_PS=0 ENDPOINT_REPORT=$(G900_BUILD)/reports/endpoints_release_1_1.txt \
+	  $(OPENROAD) g900/endpoints.tcl > $(G900_BUILD)/logs/endpoints.log 2>&1 || { tail -n 20 $(G900_BUILD)/logs/endpoints.log; exit 1; }
+	@grep -E '^(endpoints|pair)' $(G900_BUILD)/logs/endpoints.log

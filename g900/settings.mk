@@ -11,3 +11,7 @@ SYNTH_PERIOD_PS := 1111
 SDC_FUNC := constraints/hje_900_func.sdc
 SDC_SHIFT := constraints/hje_900_shift.sdc
 SDC_COMMON := constraints/hje_900_common.sdc
+
+# Delay-oriented mapping: SOP balancing and mapping rounds, as the flow scripts' speed script
+# does. The release's script left ripple chains of AND3 cells in the arbiters' priority logic.
+ABC_SCRIPT := +&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c

@@ -31,16 +31,29 @@ signoff_step() {
     return $status
 }
 
-# function checks and the flow run side by side
+make g900-source > build/ci/g900-source.log 2>&1 || { echo "ci: g900-source FAILED"; cat build/ci/g900-source.log; }
+
+# function checks and the flows of release 1.0 and the 900 MHz grade side by side
 signoff_step function signoff/hje.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function &
 function_job=$!
+make g900-place > build/ci/g900-flow.log 2>&1 &
+g900_flow_job=$!
 make ci-flow > build/ci/flow.log 2>&1
 record flow $?
 wait $function_job
 record function $?
 
+# the grade's function checks on its patched sources, while its placement ends
+signoff_step g900-function signoff/hje_900.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-g900
+record g900-function $?
+wait $g900_flow_job
+record g900-flow $?
+
 signoff_step early signoff/hje.toml --early build/hje/4_3_dplace.odb -j 8 --out build/signoff/ci-early
 record early $?
+
+signoff_step g900-early signoff/hje_900.toml --early build/hje_900/4_3_dplace.odb -j 8 --out build/signoff/ci-g900-early
+record g900-early $?
 
 make -C tests all > build/ci/own-checks.log 2>&1
 record own-checks $?
