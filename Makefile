@@ -151,6 +151,10 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# the whole block to GDS, then the sign-off command and the own checks
-signoff: gds
+# Both releases and the 900 MHz grade to GDS, the grade beside release 1.0 since none of its
+# stages reads the release's, then the sign-off command and the own checks of all three.
+signoff:
+	@mkdir -p build/signoff-run
+	@$(MAKE) --no-print-directory g900-gds > build/signoff-run/g900-gds.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory gds; status=$$?; wait $$grade; exit $$status
 	bash scripts/signoff.sh

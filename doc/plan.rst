@@ -665,3 +665,217 @@ The ECO has targets of its own, besides every limit of the block.
        ECO on a copy of run 23's database, and 10% for the router's
        choices, since its neighbours' wires move with every route; the
        trial touched 1,037 nets itself (832 in the patch, 205 in repair)
+
+900 MHz grade
+-------------
+
+Release 2.0 is a faster grade of release 1.1. ``core_clk`` runs at 1.111 ns
+at SS (0.63 V, 100 C), and the function, registers, outline and pins are
+release 1.1's, so that the top level exchanges the abstract and changes only
+the clock period. Every other target is the release's. The grade's RTL is
+release 1.1's (``rtl/`` with ``eco/rtl.patch``) with a patch of its own,
+``g900/rtl.patch``, which make applies to a copy in ``build/hje_900/src``. The
+release's stage scripts build it in ``build/hje_900`` with the settings in
+``g900/settings.mk`` and the constraints ``constraints/hje_900_func.sdc`` and
+``hje_900_shift.sdc``, which differ from the release's in the clock period and
+the bound of the register handshake only. ``make g900-TARGET`` makes any
+target of the flow for the grade.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 800 MHz (ps)
+     - 900 MHz (ps)
+   * - register to register, less 40 ps of uncertainty
+     - 1,210
+     - 1,071
+   * - stream input to register (input delay 560 ps)
+     - 650
+     - 511
+   * - register to stream output (output delay 625 ps)
+     - 585
+     - 446
+   * - register handshake (maximum delay, ``core_clk`` to ``ring_clk`` and back)
+     - 1,250
+     - 1,111
+
+The ring ports (4.0 ns each way), the scan shift (10 ns) and the hold
+uncertainty (8 ps) are unchanged. Clock-to-output, setup and the 5% derate take
+about 100 ps of a register-to-register path at SS. A clock gate's enable has
+about 90 ps less. The gate's clock arrives before the flops' clocks, since
+the gate and its output net lie below the tap (release 1.1: 228 ps at
+``pred_gate`` against 310 ps at the launching register, SS), and an
+``ICGx8DC`` needs about 60 ps of setup where a flop needs 20 to 35 ps.
+
+Each stream port's budget at 1.111 ns is the period less its external delay
+and the uncertainty. Timed at 1.111 ns on release 1.1's final database (``make
+g900-endpoints``), the ports keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget (ps)
+     - release 1.1 at 1.111 ns (ps)
+     - worst path
+   * - ``op_tvalid``
+     - 511
+     - -51.4
+     - through the transfer to the enable of the ingress main entry
+   * - ``op_tdata``
+     - 511
+     - +240.0
+     - into the ingress main entry
+   * - ``res_tready``
+     - 511
+     - +138.7
+     - to the egress output gate
+   * - ``op_tready``
+     - 446
+     - +9.3
+     - from the core reset synchronizer
+   * - ``res_tvalid``
+     - 446
+     - +0.6
+     - from the core reset synchronizer
+   * - ``res_tdata``
+     - 446
+     - +175.6
+     - from the output register
+   * - ``res_tlast``
+     - 446
+     - +261.5
+     - from the output register
+
+Paths to mend
+~~~~~~~~~~~~~
+
+``make g900-endpoints`` times every endpoint of release 1.1's final database
+at SS with its extracted parasitics under the grade's constraints. 1,079
+endpoints miss, the worst by 119.1 ps. By unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - endpoints
+     - worst (ps)
+     - worst path
+   * - walk, lane issue
+     - 36
+     - -119.1
+     - ``walk.g_context[0].walker.slot_request`` through the arbiter and the
+       bank conflict to the enable of ``lane_issue.g_lane[0].lane_gate``
+   * - lane return register, walk
+     - 281
+     - -106.5
+     - ``return_word[3]`` through the key compare to the enable of a
+       context's ``pred_gate`` or ``payload_gate``
+   * - egress, egress
+     - 500
+     - -104.7
+     - ``egress.locked`` through the arbiter and the beat multiplexer to the
+       queue entries and their gates
+   * - egress, output register
+     - 88
+     - -103.0
+     - the same, into ``res_tdata``
+   * - walk, output register
+     - 26
+     - -75.8
+     - a context's ``beat_last`` through the arbiter to ``res_tdata``
+   * - slot crossbar, lane return register
+     - 10
+     - -71.6
+     - ``slot_xbar.stage_bank`` through the lane's return multiplexer
+   * - scoreboard, walk
+     - 19
+     - -60.9
+     - ``busy`` through the accept decision to a context's ``pred_gate``
+   * - walk, egress
+     - 11
+     - -54.3
+     - a context's ``beat_last`` to the egress arbiter's mask
+   * - ``op_tvalid``, ingress
+     - 95
+     - -51.4
+     - the transfer into the enable of the main entry's 124 flops
+   * - walk, free list
+     - 2
+     - -41.8
+     - a context's ``push_request`` to the free count
+   * - core reset, slot crossbar
+     - 9
+     - -36.4
+     - the synchronized reset to the return gates' enables
+   * - registers, registers
+     - 2
+     - -13.5
+     - a counter's increment into its count
+
+Release 1.0's worst path, ``return_word[136]`` to a context's predecessor
+gate, is the second row. Most of the misses end at a clock gate's enable or
+pass an arbiter whose priority chain the release's synthesis mapped as a
+ripple of ``AND3x1`` cells.
+
+What changes
+~~~~~~~~~~~~
+
+The RTL gains no register stage. Four gates, whose enables were computed from
+late signals, open instead on conditions that come straight from flops, and
+the late condition selects between the new value and the old one in front of
+the flops. The registers are still clock gated and take the same values in
+every cycle outside reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - enable (was)
+     - enable (now)
+   * - lane issue
+     - ``lane_gate``
+     - the lane's issue, after the arbiter and the bank conflict
+     - any request on the lane
+   * - walk
+     - ``payload_gate``
+     - a load, a first probe match or a swap
+     - a load, a row return or an early beat
+   * - walk
+     - ``pred_gate``
+     - a load or a row return that is kept, after the key compare
+     - a load or a row return
+   * - egress
+     - ``entry_gate``, ``out_gate``
+     - a push after the arbiter, with ``res_tready``
+     - any beat request, or a queued beat for ``out_gate``
+
+A lane register loaded for a request that yields to the other lane is never
+used, because every use is qualified by ``lane_valid``. The ingress main entry
+now loads whenever it is free, so that ``op_tvalid`` stays off the enable of
+its 124 flops, and a beat loaded without a transfer is never valid.
+
+Synthesis maps with the flow scripts' speed script for ABC (SOP balancing and
+mapping rounds) in place of the release's, which left the ripple chains. On
+the release's RTL with the lane gate change, placed at 1.111 ns with ideal
+clocks, the release's script gave +52.9 ps with 671 SLVT cells and the speed
+script +61.7 ps with 11, for 47,224 cells in place of 50,582 after synthesis.
+
+The outline, core, macro places, pins, power grid and clock tree structure are
+the release's, and the settings of those stages are unchanged. The [frozen]
+check of the grade's configuration holds its ports, pins, pin order and
+outline to release 1.1's final database.
+
+Latency
+~~~~~~~
+
+No stage is added, so the schedule above holds. The bench on the grade's RTL
+reads 13 cycles for a probe with one matching row and 7 for each further link,
+against bounds of 15 and 9, and 1.167 cycles an operation against 2.0. An
+added stage in the walk loop would cost a cycle of each bound, which is why
+the gate enables were changed instead.

@@ -53,3 +53,15 @@ foreach key [lsort [array names pairs]] {
   lassign $pairs($key) n w
   puts [format "pair %-60s %6d endpoints, worst %8.1f ps" $key $n $w]
 }
+
+# stream ports, worst setup slack through each
+foreach name {op_tvalid op_tdata[*] res_tready} {
+  set paths [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} { puts "port $name: no path"; continue }
+  puts [format "port %-12s input  %8.1f ps  to %s" $name [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] endpoint]]]
+}
+foreach name {op_tready res_tvalid res_tdata[*] res_tlast} {
+  set paths [find_timing_paths -to [get_ports $name] -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} { puts "port $name: no path"; continue }
+  puts [format "port %-12s output %8.1f ps  from %s" $name [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] startpoint]]]
+}

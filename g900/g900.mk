@@ -26,4 +26,9 @@ g900-endpoints:
 	ENDPOINT_DB=$(G900_ENDPOINT_DB) ENDPOINT_SPEF=$(G900_ENDPOINT_DB:.odb=.spef) ENDPOINT_SDC=constraints/hje_900_func.sdc \
 	  ENDPOINT_SLACK_PS=0 ENDPOINT_REPORT=$(G900_BUILD)/reports/endpoints_release_1_1.txt \
 	  $(OPENROAD) g900/endpoints.tcl > $(G900_BUILD)/logs/endpoints.log 2>&1 || { tail -n 20 $(G900_BUILD)/logs/endpoints.log; exit 1; }
-	@grep -E '^(endpoints|pair)' $(G900_BUILD)/logs/endpoints.log
+	@grep -E '^(endpoints|pair|port)' $(G900_BUILD)/logs/endpoints.log
+
+# own checks on the grade's final database and its sources
+.PHONY: g900-own-checks
+g900-own-checks: g900-source
+	$(MAKE) -C tests all DB=$(G900_BUILD)/6_final.odb OUT=build/tests-900 DESIGN_JSON=g900/design.json

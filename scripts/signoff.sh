@@ -42,5 +42,15 @@ step eco-own-checks make eco-own-checks
 step eco-views-check make eco-views-check
 step eco-views-check-bad make eco-views-check-bad
 
+# release 2.0, the 900 MHz grade, whose [frozen] check reads release 1.1's final database
+step g900 make g900-gds
+step g900-views make g900-views
+step g900-signoff signoff run signoff/hje_900.toml -j 8 ${SIGNOFF_ARGS:-}
+step g900-clock make g900-clock-check
+step g900-clock-bad make g900-clock-check-bad
+step g900-own-checks make g900-own-checks
+step g900-views-check make g900-views-check CHECKED_VIEWS=views/g900
+step g900-views-check-bad make g900-views-check-bad
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
