@@ -320,3 +320,158 @@ the run record "Runs 24 and 25".
      - minor
      - Corrected in the plan.
      - none needed
+
+900 MHz grade
+-------------
+
+The plan of the 900 MHz grade was reviewed twice: once by reading, before its
+section was written, and once in a review that had only the requirements, the
+plan and the interface. Rows G1 to G5 come from the first, G6 to G16 from the
+second. The runs named here are described in the run record "Runs 26 and 27".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A list of paths to mend taken from the bus plan alone misses release
+       1.1's worst path (a context's slot request to the lane gate, +19.9 ps
+       at 800 MHz only after 33 SLVT swaps) and the stream ports, which keep
+       only 10 to 30 ps at 1.111 ns.
+     - serious
+     - The list comes from every endpoint of release 1.1's final database
+       timed at 1.111 ns, and the plan gives each stream port's budget.
+     - ``make g900-endpoints`` (1,079 endpoints, by unit and by port); the
+       grade's ``timing`` checks
+   * - G2
+     - The bounds leave two cycles on the probe (13 of 15) and two on each
+       link (7 of 9), and every added register stage in the walk loop costs
+       one of each, so three stages break both bounds.
+     - serious
+     - The plan counts added stages and mends the late gate enables without
+       one.
+     - ``latency`` run of the grade's bench (13 and 7 cycles); the goals
+       ``bench_max_probe_latency_cycles`` and ``bench_max_link_latency_cycles``
+   * - G3
+     - The testbench fixes ``NUM_CONTEXTS`` at 17. Its ring run fails when
+       ``STATUS`` reports more busy contexts, and its held-pair case needs more
+       contexts than the 15 probes it holds, so a grade with a different
+       count fails the bench.
+     - moderate
+     - The grade keeps 17 contexts.
+     - ``ring`` and ``hazard`` runs of the grade's bench
+   * - G4
+     - The bench steps the core reset against a pending ring read in fixed
+       1.25 ns steps, so at 1.111 ns one core cycle of the crossing is never
+       hit in a ring cycle.
+     - moderate
+     - A test of the project's own steps the core reset by the grade's
+       period through every cycle of the crossing.
+     - ``make -C tests reset-step`` and its bad case
+   * - G5
+     - The locked pending list holds the one row ``*``, which was thought to
+       reject the grade's own rows. It does not: on a copy of the project with
+       two rows of the grade's form (``hje-900:timing`` and
+       ``hje-900:goals:bench_max_probe_latency_cycles``) in
+       ``signoff/pending``, ``signoff lock`` gave LOCK PASS.
+     - none
+     - No change.
+     - ``signoff lock`` on that copy
+   * - G6
+     - A register behind a widened gate whose synchronous reset sat in the
+       new-value leg would keep its value through reset, since the late
+       condition is 0 then. A valid flag in the output register's group would
+       let a beat leave after reset.
+     - serious
+     - None needed in the RTL. No register behind a changed gate has a
+       reset, and the valid flags beside them are clocked without a gate and
+       reset as before. The plan says so.
+     - ``reset_core`` and ``reset_both`` runs of the grade's bench; own
+       four-state reset check and port comparison with release 1.1
+       (``grade-equal``, resets mid-walk and with beats held) on the grade's
+       RTL
+   * - G7
+     - The only evidence of closure was a placed run with ideal clocks on RTL
+       with the lane gate change alone. Moving a term off an enable gains 110
+       to 120 ps, less the new multiplexer, and the output register's hold
+       multiplexer adds a level on the paths into ``res_tdata``.
+     - serious
+     - The full patch was taken through the clock tree, global and detailed
+       routing and sign-off, and each row of the plan's list is given with
+       its slack after.
+     - run 27, the grade's ``slack`` check
+   * - G8
+     - The payload and predecessor gates still open on a context's load,
+       which the scoreboard's allocation decides in the same cycle, so the
+       path from ``busy`` to ``pred_gate`` keeps its form.
+     - moderate
+     - The plan names the load as the exception. Its priority pick is mapped
+       as a balanced tree by the speed script.
+     - run 27, the grade's ``slack`` check
+   * - G9
+     - The synchronized core reset misses by 36.4 ps to the return gates, and
+       the ports that it drives keep +0.6 and +9.3 ps at 1.111 ns, with no
+       change planned.
+     - moderate
+     - Left to the flow, which buffers the reset tree for timing after the
+       clock tree. The ports' slack is given in the run record.
+     - run 27, the grade's ``slack`` check
+   * - G10
+     - The lane registers and the ingress main entry now take values that
+       release 1.1 never held, and nothing checked that every use is
+       qualified, for instance a parity injection while both lanes write one
+       bank.
+     - moderate
+     - A check of the project's own runs release 1.1's RTL and the grade's
+       side by side under random traffic, register accesses with ``INJECT``
+       armed, back-pressure and resets, and compares every output in every
+       cycle.
+     - ``grade-equal`` and its bad case; the grade's ``parity`` run
+   * - G11
+     - The ``op_tvalid`` row counted 95 endpoints without naming them, and
+       the skid entry also loads on a transfer.
+     - minor
+     - All 95 are flops of the main entry. The skid entry missed nowhere and
+       keeps its enable.
+     - ``make g900-endpoints``
+   * - G12
+     - The flow stitches the chains again, so the grade's chain lengths,
+       order and polarity differ from release 1.1's, and the top level needs
+       new scan data as well as the new period.
+     - moderate
+     - The plan and the integration notes give the grade's own chains.
+     - scan shift on the grade's database
+   * - G13
+     - 32 ``core_clk`` cycles of core reset last 35.6 ns at 1.111 ns, not the
+       40 ns of the plan's derivation.
+     - minor
+     - The plan restates it: at least three ``ring_clk`` edges against the
+       two that the ring side's synchronizer needs.
+     - reset runs of the grade's bench at 1.111 ns; ``reset-step``
+   * - G14
+     - The shift constraints were said to differ from the release's in the
+       clock period, while the shift clock stays at 10 ns.
+     - minor
+     - Corrected: they differ only in the handshake bound.
+     - none needed
+   * - G15
+     - The schedule gives 6 cycles a link and the bench reads 7.
+     - none
+     - Not a fault. The bench's 7 is a chain of equal rows, where the held
+       beat leaves before the next read; one match takes 6 (13, 19 and 25
+       cycles for one, two and three rows). The plan says so.
+     - ``latency`` run of the grade's bench
+   * - G16
+     - The interface gave ``core_clk`` as 800 MHz and two revisions, and
+       release 2.0 keeps ``ID`` 0x484A4502, so it cannot be told from release
+       1.1 at the registers. The plan counted four changed gates.
+     - minor
+     - The interface lists release 2.0 and its clock and says that the two
+       share the ``ID`` value. The plan counts five gates and the ingress
+       entry.
+     - the grade's bench (``ID`` in every counter read)

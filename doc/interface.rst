@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 800 MHz (900 MHz in release 2.0)
    * - ``core_rst_n``
      - in
      - 1
@@ -412,9 +412,11 @@ reset. A counter takes an event in within three ``core_clk`` cycles, so a read
 whose frame starts on the ring after the event (a beat's transfer, say) always
 includes it.
 
-Two revisions of the block exist. Release 1.1 adds ``MISS_COUNT`` and a new
-``ID`` value, and is otherwise equal to release 1.0. The last column gives the
-releases that hold each register. In release 1.0 address 0x15 is not in the
+Three revisions of the block exist. Release 1.1 adds ``MISS_COUNT`` and a new
+``ID`` value, and is otherwise equal to release 1.0. Release 2.0 is release 1.1
+run at 900 MHz, with the same registers and the same ``ID`` value, so the two
+are told apart by their clock and not at the registers. The last column gives
+the releases that hold each register. In release 1.0 address 0x15 is not in the
 table, so an access to it fails.
 
 .. list-table::
@@ -437,70 +439,70 @@ table, so an access to it fails.
      - read
      - 0x484A4502
      - block identifier
-     - 1.1
+     - 1.1, 2.0
    * - 0x01
      - ``CONTROL``
      - read, write
      - 0
      - writing bit 0 as 1 starts the initialize command; bit 0 reads 1 while
        any initialization runs
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x02
      - ``SEED``
      - read, write
      - 0xFFFFFFFF
      - hash seed, taken into use by the initialize command
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x03
      - ``STATUS``
      - read
      - 0
      - bit 0: operations are accepted; bit 1: initialization runs; bit 2:
        injection armed; bits 15:8: busy contexts
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x04
      - ``INJECT``
      - read, write
      - 0
      - writing bit 0 as 1 arms parity injection; bit 0 reads 1 while armed;
        writing 0 changes nothing
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x10
      - ``OP_COUNT``
      - read
      - 0
      - operations accepted on ``op_*``
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x11
      - ``RESULT_COUNT``
      - read
      - 0
      - result beats transferred on ``res_*``
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x12
      - ``HAZARD_COUNT``
      - read
      - 0
      - operations that had to wait behind an operation on their bucket
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x13
      - ``FULL_COUNT``
      - read
      - 0
      - inserts answered ``FULL``
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x14
      - ``PARITY_COUNT``
      - read
      - 0
      - slot reads that failed the parity check
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x15
      - ``MISS_COUNT``
      - read
      - 0
      - ``MISS`` beats transferred on ``res_*``
-     - 1.1
+     - 1.1, 2.0
 
 Bits that the table does not name read 0 and are ignored on write.
 

@@ -677,8 +677,10 @@ release 1.1's (``rtl/`` with ``eco/rtl.patch``) with a patch of its own,
 ``g900/rtl.patch``, which make applies to a copy in ``build/hje_900/src``. The
 release's stage scripts build it in ``build/hje_900`` with the settings in
 ``g900/settings.mk`` and the constraints ``constraints/hje_900_func.sdc`` and
-``hje_900_shift.sdc``, which differ from the release's in the clock period and
-the bound of the register handshake only. ``make g900-TARGET`` makes any
+``hje_900_shift.sdc``. The functional constraints differ from the release's in
+the clock period and the bound of the register handshake. The shift
+constraints keep the 10 ns shift clock and differ only in that bound, which
+both modes take from ``hje_900_common.sdc``. ``make g900-TARGET`` makes any
 target of the flow for the grade.
 
 Budgets
@@ -706,9 +708,9 @@ Budgets
 The ring ports (4.0 ns each way), the scan shift (10 ns) and the hold
 uncertainty (8 ps) are unchanged. Clock-to-output, setup and the 5% derate take
 about 100 ps of a register-to-register path at SS. A clock gate's enable has
-about 90 ps less. The gate's clock arrives before the flops' clocks, since
-the gate and its output net lie below the tap (release 1.1: 228 ps at
-``pred_gate`` against 310 ps at the launching register, SS), and an
+110 to 120 ps less. The gate's clock arrives about 82 ps before the flops'
+clocks, since the gate and its output net lie below the tap (release 1.1:
+228 ps at ``pred_gate`` against 310 ps at the launching register, SS), and an
 ``ICGx8DC`` needs about 60 ps of setup where a flop needs 20 to 35 ps.
 
 Each stream port's budget at 1.111 ns is the period less its external delay
@@ -825,11 +827,16 @@ ripple of ``AND3x1`` cells.
 What changes
 ~~~~~~~~~~~~
 
-The RTL gains no register stage. Four gates, whose enables were computed from
-late signals, open instead on conditions that come straight from flops, and
-the late condition selects between the new value and the old one in front of
-the flops. The registers are still clock gated and take the same values in
-every cycle outside reset.
+The RTL gains no register stage. Five gates, whose enables were computed from
+late signals, open instead on wider conditions that come from flops, and the
+late condition selects between the new value and the old one in front of the
+flops. The one exception is a context's load, which stays in its gates'
+enables and comes from the scoreboard's allocation, a priority pick over the
+busy flops. The registers are still clock gated, keep ``scan_en`` as the test
+enable and take the same values as in release 1.1 whenever they are used. No
+register behind a changed gate has a reset. The valid flags beside them are
+clocked without a gate and reset as before, so reset behaves as in release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -856,9 +863,12 @@ every cycle outside reset.
      - any beat request, or a queued beat for ``out_gate``
 
 A lane register loaded for a request that yields to the other lane is never
-used, because every use is qualified by ``lane_valid``. The ingress main entry
-now loads whenever it is free, so that ``op_tvalid`` stays off the enable of
-its 124 flops, and a beat loaded without a transfer is never valid.
+used, because every use is qualified by ``lane_valid``, and a parity injection
+still needs an issued write. The ingress main entry now loads whenever it is
+free, so that ``op_tvalid`` stays off the enable of its 124 flops, and a beat
+loaded without a transfer is never valid. The 95 endpoints of the
+``op_tvalid`` row are all flops of the main entry. The skid entry keeps its
+enable, which missed nowhere.
 
 Synthesis maps with the flow scripts' speed script for ABC (SOP balancing and
 mapping rounds) in place of the release's, which left the ripple chains. On
@@ -869,13 +879,23 @@ script +61.7 ps with 11, for 47,224 cells in place of 50,582 after synthesis.
 The outline, core, macro places, pins, power grid and clock tree structure are
 the release's, and the settings of those stages are unchanged. The [frozen]
 check of the grade's configuration holds its ports, pins, pin order and
-outline to release 1.1's final database.
+outline to release 1.1's final database. The scan chains are stitched again
+by the flow, so the grade's chain lengths, order and polarity are its own,
+and the top level takes the grade's scan data with its abstract.
+
+The minimum core reset of 32 ``core_clk`` cycles lasts 35.6 ns at 1.111 ns.
+That still holds at least three ``ring_clk`` edges, against the two of the
+ring side's synchronizer, so the derivation under Clocks and resets keeps a
+cycle to spare. A ring cycle spans 9.0 core cycles in place of 8.
 
 Latency
 ~~~~~~~
 
 No stage is added, so the schedule above holds. The bench on the grade's RTL
 reads 13 cycles for a probe with one matching row and 7 for each further link,
-against bounds of 15 and 9, and 1.167 cycles an operation against 2.0. An
-added stage in the walk loop would cost a cycle of each bound, which is why
-the gate enables were changed instead.
+against bounds of 15 and 9, and 1.167 cycles an operation against 2.0. The
+link figure is that of a chain of equal rows, where the held beat leaves
+before the next read. A chain with one match takes the schedule's 6 cycles a
+link (13, 19 and 25 cycles for one, two and three rows). An added stage in the
+walk loop would cost a cycle of each bound, which is why the gate enables were
+changed instead.

@@ -6,7 +6,7 @@ export PLATFORM_DIR THREADS
 DB ?= $(BUILD)/4_3_dplace.odb
 DESIGN_JSON ?= design.json
 OUT := build/tests
-CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad vt-mix vt-mix-bad
+CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-step reset-step-bad vt-mix vt-mix-bad
 
 .PHONY: all $(CHECKS)
 .NOTPARALLEL:
@@ -48,6 +48,13 @@ reset-x:
 reset-x-bad:
 	@cd $(ROOT) && mkdir -p $(OUT) && \
 	$(call expect_failure,reset_x_stuck,tests/reset_x/run.sh $(OUT)/reset_x_stuck rtl/hje_reset_sync.sv tests/cases/reset_x_stuck.sv,res_tlast is x)
+
+reset-step:
+	@cd $(ROOT) && tests/reset_step/run.sh $(OUT)/reset_step $(DESIGN_JSON)
+
+reset-step-bad:
+	@cd $(ROOT) && mkdir -p $(OUT) && \
+	$(call expect_failure,reset_step_strobe,tests/reset_step/run.sh $(OUT)/reset_step_strobe $(DESIGN_JSON) tests/cases/reset_step_strobe.sv,core cycle 4 after the request toggle)
 
 vt-mix:
 	@cd $(ROOT) && tests/vt_mix/run.sh $(DB) $(OUT)/vt_mix
