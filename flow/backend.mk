@@ -60,6 +60,8 @@ METAL_ECO_KEEPOUT := ICG*
 # clock gates swapped to this threshold voltage on the routed database (flow/6_3_swap.tcl)
 CLOCK_GATE_VT := SL
 ROUTE_ADJUSTMENT := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# the global route stage's scripts, the last one run (a grade may add its own)
+GROUTE_SCRIPTS ?= flow/6_1_groute.tcl
 ROUTE_PLACE_DISPLACEMENT := 100 100
 # Fill of both flavours: the filler placer takes the implant of the neighbouring cells.
 FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
@@ -100,7 +102,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_3_dplace.odb FORCE
 	$(call stage,5_cts,$< flow/load_corners.tcl flow/enable_tree.tcl flow/scan.tcl flow/scan_order.tcl flow/5_cts.tcl $(FLOW_SDC),$(library_settings) $(cts_settings),$(OPENROAD) flow/5_cts.tcl)
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb FORCE
-	$(call stage,6_1_groute,$< flow/load_corners.tcl flow/6_1_groute.tcl $(FLOW_SDC),$(library_settings) $(route_settings),$(OPENROAD) flow/6_1_groute.tcl)
+	$(call stage,6_1_groute,$< flow/load_corners.tcl $(GROUTE_SCRIPTS) $(FLOW_SDC),$(library_settings) $(route_settings),$(OPENROAD) $(lastword $(GROUTE_SCRIPTS)))
 
 $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb FORCE
 	$(call stage,6_route,$< flow/load_corners.tcl flow/6_route.tcl,$(library_settings) $(route_settings) $(final_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_route.tcl)

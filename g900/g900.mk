@@ -28,7 +28,11 @@ g900-endpoints:
 	  $(OPENROAD) g900/endpoints.tcl > $(G900_BUILD)/logs/endpoints.log 2>&1 || { tail -n 20 $(G900_BUILD)/logs/endpoints.log; exit 1; }
 	@grep -E '^(endpoints|pair|port)' $(G900_BUILD)/logs/endpoints.log
 
-# own checks on the grade's final database and its sources
+# own checks on the grade's final database and its sources, and the grade's RTL held to
+# release 1.1's at every port
 .PHONY: g900-own-checks
-g900-own-checks: g900-source
-	$(MAKE) -C tests all DB=$(G900_BUILD)/6_final.odb OUT=build/tests-900 DESIGN_JSON=g900/design.json
+g900-own-checks: g900-source eco-source
+	@status=0; \
+	$(MAKE) -C tests all DB=$(G900_BUILD)/6_final.odb OUT=build/tests-900 DESIGN_JSON=g900/design.json || status=1; \
+	$(MAKE) -C tests grade-equal grade-equal-bad OUT=build/tests-900 || status=1; \
+	exit $$status

@@ -15,3 +15,6 @@ SDC_COMMON := constraints/hje_900_common.sdc
 # Delay-oriented mapping: SOP balancing and mapping rounds, as the flow scripts' speed script
 # does. The release's script left ripple chains of AND3 cells in the arbiters' priority logic.
 ABC_SCRIPT := +&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c
+
+# global route
+GROUTE_SCRIPTS := flow/6_1_groute.tcl g900/6_1_groute.tcl

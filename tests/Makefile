@@ -5,10 +5,12 @@ export PLATFORM_DIR THREADS
 
 DB ?= $(BUILD)/4_3_dplace.odb
 DESIGN_JSON ?= design.json
+RELEASE_JSON ?= eco/design.json
+GRADE_JSON ?= g900/design.json
 OUT := build/tests
 CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-step reset-step-bad vt-mix vt-mix-bad
 
-.PHONY: all $(CHECKS)
+.PHONY: all $(CHECKS) grade-equal grade-equal-bad
 .NOTPARALLEL:
 
 # A bad case passes only when its check fails and reports the planted fault.
@@ -66,3 +68,12 @@ vt-mix-bad:
 	  { tail -n 20 $(OUT)/cases/vt_mix_bad.log; echo "FAIL vt-mix-bad: bad database not written"; exit 1; }; \
 	$(call expect_failure,slvt_heavy,tests/vt_mix/run.sh $(OUT)/cases/slvt_heavy.odb $(OUT)/slvt_heavy,above the 32% limit); \
 	$(call expect_failure,vt_limit,tests/vt_mix/run.sh $(DB) $(OUT)/vt_limit 0.001,above the 0.001% limit)
+
+grade-equal:
+	@cd $(ROOT) && tests/grade_equal/run.sh $(OUT)/grade_equal $(RELEASE_JSON) $(GRADE_JSON)
+
+# The bad runs stop after 30,000 core cycles, since both faults show before cycle 7,000.
+grade-equal-bad:
+	@cd $(ROOT) && mkdir -p $(OUT) && \
+	$(call expect_failure,grade_egress_load,tests/grade_equal/run.sh $(OUT)/grade_egress_load $(RELEASE_JSON) $(GRADE_JSON) hje_egress.sv tests/cases/grade_egress_load.sv +cycles=30000,res_tdata on a valid beat); \
+	$(call expect_failure,grade_context_pred,tests/grade_equal/run.sh $(OUT)/grade_context_pred $(RELEASE_JSON) $(GRADE_JSON) hje_context.sv tests/cases/grade_context_pred.sv +cycles=30000,on a valid beat)
