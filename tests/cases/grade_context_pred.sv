@@ -327,17 +327,12 @@ module hje_context
     key <= load_key;
   end
 
-  // The payload and predecessor gates open on a load, a row return or an early beat, which
-  // come from flops. The key compare and the beat grant arrive too late for a gate's early
-  // clock, so they select between the new value and the old one instead, and load in reset
-  // as with the gates held open.
-
   // result payload, replaced by each probe match
   assign payload_load = load | (row_return & ~return_parity_error & (op == OP_PROBE) & key_equal & ~hold) | swap;
 
   hje_clock_gate payload_gate (
     .clk(clk),
-    .enable(load | row_return | (state == BEAT_EARLY) | ~rst_n),
+    .enable(payload_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(payload_clk)
   );
@@ -347,7 +342,7 @@ module hje_context
       payload <= load_payload;
     end else if (swap) begin
       payload <= pred_payload;
-    end else if (payload_load | ~rst_n) begin
+    end else begin
       payload <= row_payload;
     end
   end
@@ -357,6 +352,7 @@ module hje_context
 
   hje_clock_gate pred_gate (
     .clk(clk),
+    // planted fault: every returned row is taken, also a match or a delete's victim
     .enable(load | row_return | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(pred_clk)
@@ -369,7 +365,6 @@ module hje_context
       pred_key_parity <= load_key_parity;
       pred_payload_parity <= load_payload_parity;
     end else begin
-      // planted fault: every returned row is taken, also a match or a delete's victim
       pred_key <= return_word[KEY_W-1:0];
       pred_payload <= row_payload;
       pred_key_parity <= return_word[SLOT_KEY_PARITY];

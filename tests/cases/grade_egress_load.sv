@@ -39,7 +39,6 @@ module hje_egress
   logic                          queue_write;
   logic                          queue_read;
   logic                          out_clk;
-  logic                          requested;
 
   // a packet in progress keeps the queue to its own context
   assign eligible = locked ? (beat_request & owner) : beat_request;
@@ -102,15 +101,10 @@ module hje_egress
     end
   end
 
-  // The gates open on any beat request, which comes from flops. The arbiter's push and
-  // res_tready arrive too late for a gate's early clock, so they select between the new beat
-  // and the old one instead. In reset the registers load, as with the gates held open.
-  assign requested = |beat_request;
-
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     hje_clock_gate entry_gate (
       .clk(clk),
-      .enable((requested & (write_pointer == 2'(e))) | ~rst_n),
+      .enable((push & (write_pointer == 2'(e))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk[e])
     );
@@ -118,9 +112,7 @@ module hje_egress
     logic [128:0] entry_q;
 
     always_ff @(posedge entry_clk[e]) begin
-      if (push | ~rst_n) begin
-        entry_q <= push_beat;
-      end
+      entry_q <= push_beat;
     end
 
     assign entry[e] = entry_q;
@@ -129,16 +121,14 @@ module hje_egress
   // output register
   hje_clock_gate out_gate (
     .clk(clk),
-    .enable(out_from_queue | requested | ~rst_n),
+    // planted fault: the output register also loads while its beat waits for res_tready
+    .enable(out_from_queue | push | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    // planted fault: the output register also loads while its beat waits for res_tready
-    if (~rst_n | out_from_queue | push) begin
-      out_beat <= out_from_queue ? entry[read_pointer] : push_beat;
-    end
+    out_beat <= out_from_queue ? entry[read_pointer] : push_beat;
   end
 
   assign res_tvalid = out_valid & rst_n;
