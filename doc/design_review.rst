@@ -388,30 +388,35 @@ second. The runs named here are described in the run record "Runs 26 and 27".
        condition is 0 then. A valid flag in the output register's group would
        let a beat leave after reset.
      - serious
-     - None needed in the RTL. No register behind a changed gate has a
-       reset, and the valid flags beside them are clocked without a gate and
-       reset as before. The plan says so.
-     - ``reset_core`` and ``reset_both`` runs of the grade's bench; own
-       four-state reset check and port comparison with release 1.1
-       (``grade-equal``, resets mid-walk and with beats held) on the grade's
-       RTL
+     - The first grade had it in the data. Its egress output register held
+       the last beat through a core reset where release 1.1's loaded the
+       empty beat, so ``res_tdata`` differed while ``res_tvalid`` was 0 and
+       the four-state reset check failed on ``res_tlast``. The hold
+       multiplexers were first made to load in reset and then left out with
+       G7, so the context and egress gates keep release 1.1's enables.
+     - ``grade-equal`` (resets mid-walk and with beats held) and the own
+       four-state reset check on the grade's RTL; ``reset_core`` and
+       ``reset_both`` runs of the grade's bench
    * - G7
      - The only evidence of closure was a placed run with ideal clocks on RTL
        with the lane gate change alone. Moving a term off an enable gains 110
        to 120 ps, less the new multiplexer, and the output register's hold
        multiplexer adds a level on the paths into ``res_tdata``.
      - serious
-     - The full patch was taken through the clock tree, global and detailed
-       routing and sign-off, and each row of the plan's list is given with
-       its slack after.
+     - Shown by run 27's first grade: the selects drove up to 516 flops, the
+       clock tree's database had 5,490 more cells, and the first global
+       route read -278.0 ps with 18.8% more wire. The context and egress
+       gates keep release 1.1's enables, and their rows are mended by
+       synthesis and repair, as in trial 26b.
      - run 27, the grade's ``slack`` check
    * - G8
      - The payload and predecessor gates still open on a context's load,
        which the scoreboard's allocation decides in the same cycle, so the
        path from ``busy`` to ``pred_gate`` keeps its form.
      - moderate
-     - The plan names the load as the exception. Its priority pick is mapped
-       as a balanced tree by the speed script.
+     - The gates keep release 1.1's enables, load included. The priority pick
+       is mapped as a balanced tree by the speed script, and repair meets the
+       path after the clock tree.
      - run 27, the grade's ``slack`` check
    * - G9
      - The synchronized core reset misses by 36.4 ps to the return gates, and
@@ -472,6 +477,5 @@ second. The runs named here are described in the run record "Runs 26 and 27".
        1.1 at the registers. The plan counted four changed gates.
      - minor
      - The interface lists release 2.0 and its clock and says that the two
-       share the ``ID`` value. The plan counts five gates and the ingress
-       entry.
+       share the ``ID`` value. The plan lists each enable that changes.
      - the grade's bench (``ID`` in every counter read)

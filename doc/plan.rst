@@ -827,54 +827,44 @@ ripple of ``AND3x1`` cells.
 What changes
 ~~~~~~~~~~~~
 
-The RTL gains no register stage. Five gates, whose enables were computed from
-late signals, open instead on wider conditions that come from flops, and the
-late condition selects between the new value and the old one in front of the
-flops. The one exception is a context's load, which stays in its gates'
-enables and comes from the scoreboard's allocation, a priority pick over the
-busy flops. The registers are still clock gated, keep ``scan_en`` as the test
-enable and take the same values as in release 1.1 whenever they are used. No
-register behind a changed gate has a reset. The valid flags beside them are
-clocked without a gate and reset as before, so reset behaves as in release
-1.1.
+The RTL gains no register stage, and two of its enables change. The lane
+gate (``lane_gate``) opened on the lane's issue, after the arbiter and the
+bank conflict, and now opens on any request of the lane, which is an OR of
+the contexts' request flops. A lane register loaded for a request that yields
+to the other lane is never used, because every use is qualified by
+``lane_valid``, and a parity injection still needs an issued write. The
+ingress main entry loaded on a transfer and now loads whenever it is free,
+so that ``op_tvalid`` stays off the enable of its 124 flops. A beat loaded
+without a transfer is never valid. The 95 endpoints of the ``op_tvalid`` row
+are all flops of the main entry. The skid entry keeps its enable, which
+missed nowhere.
 
-.. list-table::
-   :header-rows: 1
+Both changes keep the registers' values wherever they are used, and neither
+register group has a reset. ``grade-equal`` holds the grade's RTL to release
+1.1's at every port in every cycle (Jigsaw-HJE verification, section 900 MHz
+grade).
 
-   * - unit
-     - gate
-     - enable (was)
-     - enable (now)
-   * - lane issue
-     - ``lane_gate``
-     - the lane's issue, after the arbiter and the bank conflict
-     - any request on the lane
-   * - walk
-     - ``payload_gate``
-     - a load, a first probe match or a swap
-     - a load, a row return or an early beat
-   * - walk
-     - ``pred_gate``
-     - a load or a row return that is kept, after the key compare
-     - a load or a row return
-   * - egress
-     - ``entry_gate``, ``out_gate``
-     - a push after the arbiter, with ``res_tready``
-     - any beat request, or a queued beat for ``out_gate``
+The other rows are mended by synthesis and repair. Synthesis maps with the
+flow scripts' speed script for ABC (SOP balancing and mapping rounds) in place
+of the release's, which left the ripple chains. On the release's RTL with the
+lane gate change, placed at 1.111 ns with ideal clocks, the release's script
+gave +52.9 ps with 671 SLVT cells and the speed script +61.7 ps with 11, for
+47,224 cells in place of 50,582 after synthesis. With the speed script the
+design met setup after the clock tree's repair (+49.1 ps) and after global
+route's (+48.6 ps), without overflow (run 26).
 
-A lane register loaded for a request that yields to the other lane is never
-used, because every use is qualified by ``lane_valid``, and a parity injection
-still needs an issued write. The ingress main entry now loads whenever it is
-free, so that ``op_tvalid`` stays off the enable of its 124 flops, and a beat
-loaded without a transfer is never valid. The 95 endpoints of the
-``op_tvalid`` row are all flops of the main entry. The skid entry keeps its
-enable, which missed nowhere.
+A first grade also moved the late terms of the context and egress gates
+(the key compare, the load, the arbiter's push and ``res_tready``) from the
+enables into hold multiplexers in front of the flops. The selects then drove
+up to 516 flops where the enables had driven a few gate copies, and that
+grade had 5,490 more cells after the clock tree, 18.8% more wire and -278.0
+ps at its first global route (run 27). Those gates keep release 1.1's enables.
 
-Synthesis maps with the flow scripts' speed script for ABC (SOP balancing and
-mapping rounds) in place of the release's, which left the ripple chains. On
-the release's RTL with the lane gate change, placed at 1.111 ns with ideal
-clocks, the release's script gave +52.9 ps with 671 SLVT cells and the speed
-script +61.7 ps with 11, for 47,224 cells in place of 50,582 after synthesis.
+The grade's global route stage ends with a second, full global route of the
+repaired placement, so that detailed routing follows guides of the final
+placement. On the first grade's database, the guides left by the incremental
+route of the repairs read -115.7 ps of setup at SS, and a full route of the
+same placement +18.0 ps.
 
 The outline, core, macro places, pins, power grid and clock tree structure are
 the release's, and the settings of those stages are unchanged. The [frozen]
@@ -897,5 +887,5 @@ against bounds of 15 and 9, and 1.167 cycles an operation against 2.0. The
 link figure is that of a chain of equal rows, where the held beat leaves
 before the next read. A chain with one match takes the schedule's 6 cycles a
 link (13, 19 and 25 cycles for one, two and three rows). An added stage in the
-walk loop would cost a cycle of each bound, which is why the gate enables were
-changed instead.
+walk loop would cost a cycle of each bound, so the late enables were mended
+in synthesis and repair instead.

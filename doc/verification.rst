@@ -383,3 +383,56 @@ reading ``RESULT_COUNT``, and the counter or ``count_miss`` losing its reset)
 were each caught by at least one run. They were applied to the first version
 of the RTL patch, in which the counter was a sixth element of the counter
 array, and were not repeated on the final one.
+
+900 MHz grade
+-------------
+
+The grade is judged by release 1.1's testbench, unchanged, run by the grade's
+configuration (``signoff/hje_900.toml``) on the grade's RTL at 1.111 ns. Every
+run passes, with 13 cycles for a probe with one matching row, 7 for each
+further link and 1.167 cycles an operation. With ``signoff run
+signoff/hje_900.toml --only lock,design,bench,coverage,mutants`` at commit
+4372a78, 29 of 30 mutants and 16 of 20 in control logic were caught, and
+coverage reached 99.72% of lines and 99.70% of branches. The survivors are the
+five changes that survived for release 1.1 (``hash.out_bucket[2]`` inverted,
+``lane_one_first ^ conflict`` inverted, the parity clear of ``walker.hold``
+and the two counter gate enables), and no mutant of the draw falls on the
+grade's two changed enables.
+
+The testbench cannot see two things that the grade changes, so two checks of
+the project's own stand beside it.
+
+* ``grade-equal`` (``tests/grade_equal``) elaborates release 1.1's RTL and
+  the grade's side by side, drives both with the same seeded random traffic
+  for 110,000 core cycles at 1.111 ns, and compares every output in every
+  core and ring cycle after the first reset. The traffic covers every
+  operation and result code, back-pressure, register accesses with
+  ``INJECT`` armed while both lanes write, and core and ring resets with
+  contexts busy and beats held in the egress. On the first grade, whose
+  context and egress gates opened wider with hold multiplexers behind them,
+  it found that the egress output register held its value through a core
+  reset where release 1.1's loaded the empty beat, so ``res_tdata`` differed
+  while ``res_tvalid`` was 0, and the four-state reset check failed on
+  ``res_tlast`` as well. Those gates now keep release 1.1's enables (plan,
+  section 900 MHz grade). Two planted faults (the output register loading
+  while a beat waits, and the predecessor register taking every row) are
+  rejected by ``grade-equal-bad``.
+* ``reset-step`` (``tests/reset_step``) asserts the core reset against a
+  pending ring read at one point in every core cycle of the crossing, from
+  two ring cycles before the request toggle to five after it, for lags 1 to
+  3, and fails if any cycle of that window was missed. At 1.111 ns that is 66
+  steps a lag. The testbench's own case, ``reads_cut_by_core_reset``, asserts
+  the reset 5.0 to 13.75 ns after the frame's last byte, all before the
+  request reaches the core side at about 20 ns, so it never reaches the
+  window that the new test covers. A planted fault in the crossing, which
+  completes an access when the reset lands in its strobe cycle, is rejected
+  by ``reset-step-bad`` and passes the testbench's ``reset_core`` run at both
+  periods.
+
+The new test also shows a gap between the interface and every release. A
+core reset asserted in the last two ring cycles before the crossing answers
+(about five to seven ring cycles after the frame's last byte) is seen by the
+ring side only after the acknowledge, so the read answers without error,
+with the value read before the reset. The interface says that an access
+pending while the core is in reset fails. The test accepts either answer
+there, and the gap is listed as open.

@@ -271,10 +271,6 @@ module grade_equal_tb;
   longint injections_lane_one = 0;
   longint early_beats = 0;
   longint ingress_idle_loads = 0;
-  longint egress_out_held = 0;
-  longint egress_entry_held = 0;
-  longint payload_holds = 0;
-  longint pred_holds = 0;
 
   // comparison
   bit started = 0;
@@ -435,45 +431,6 @@ module grade_equal_tb;
     scan_in <= 16'(draw(CORE));
   end
 
-  // register gates of the grade that open without a load
-  wire [16:0] payload_held;
-  wire [16:0] pred_held;
-
-  assign payload_held[0] = grade.\walk.g_context[0].walker.payload_gate.enable  & ~grade.\walk.g_context[0].walker.payload_load ;
-  assign payload_held[1] = grade.\walk.g_context[1].walker.payload_gate.enable  & ~grade.\walk.g_context[1].walker.payload_load ;
-  assign payload_held[2] = grade.\walk.g_context[2].walker.payload_gate.enable  & ~grade.\walk.g_context[2].walker.payload_load ;
-  assign payload_held[3] = grade.\walk.g_context[3].walker.payload_gate.enable  & ~grade.\walk.g_context[3].walker.payload_load ;
-  assign payload_held[4] = grade.\walk.g_context[4].walker.payload_gate.enable  & ~grade.\walk.g_context[4].walker.payload_load ;
-  assign payload_held[5] = grade.\walk.g_context[5].walker.payload_gate.enable  & ~grade.\walk.g_context[5].walker.payload_load ;
-  assign payload_held[6] = grade.\walk.g_context[6].walker.payload_gate.enable  & ~grade.\walk.g_context[6].walker.payload_load ;
-  assign payload_held[7] = grade.\walk.g_context[7].walker.payload_gate.enable  & ~grade.\walk.g_context[7].walker.payload_load ;
-  assign payload_held[8] = grade.\walk.g_context[8].walker.payload_gate.enable  & ~grade.\walk.g_context[8].walker.payload_load ;
-  assign payload_held[9] = grade.\walk.g_context[9].walker.payload_gate.enable  & ~grade.\walk.g_context[9].walker.payload_load ;
-  assign payload_held[10] = grade.\walk.g_context[10].walker.payload_gate.enable  & ~grade.\walk.g_context[10].walker.payload_load ;
-  assign payload_held[11] = grade.\walk.g_context[11].walker.payload_gate.enable  & ~grade.\walk.g_context[11].walker.payload_load ;
-  assign payload_held[12] = grade.\walk.g_context[12].walker.payload_gate.enable  & ~grade.\walk.g_context[12].walker.payload_load ;
-  assign payload_held[13] = grade.\walk.g_context[13].walker.payload_gate.enable  & ~grade.\walk.g_context[13].walker.payload_load ;
-  assign payload_held[14] = grade.\walk.g_context[14].walker.payload_gate.enable  & ~grade.\walk.g_context[14].walker.payload_load ;
-  assign payload_held[15] = grade.\walk.g_context[15].walker.payload_gate.enable  & ~grade.\walk.g_context[15].walker.payload_load ;
-  assign payload_held[16] = grade.\walk.g_context[16].walker.payload_gate.enable  & ~grade.\walk.g_context[16].walker.payload_load ;
-  assign pred_held[0] = grade.\walk.g_context[0].walker.pred_gate.enable  & ~grade.\walk.g_context[0].walker.pred_load ;
-  assign pred_held[1] = grade.\walk.g_context[1].walker.pred_gate.enable  & ~grade.\walk.g_context[1].walker.pred_load ;
-  assign pred_held[2] = grade.\walk.g_context[2].walker.pred_gate.enable  & ~grade.\walk.g_context[2].walker.pred_load ;
-  assign pred_held[3] = grade.\walk.g_context[3].walker.pred_gate.enable  & ~grade.\walk.g_context[3].walker.pred_load ;
-  assign pred_held[4] = grade.\walk.g_context[4].walker.pred_gate.enable  & ~grade.\walk.g_context[4].walker.pred_load ;
-  assign pred_held[5] = grade.\walk.g_context[5].walker.pred_gate.enable  & ~grade.\walk.g_context[5].walker.pred_load ;
-  assign pred_held[6] = grade.\walk.g_context[6].walker.pred_gate.enable  & ~grade.\walk.g_context[6].walker.pred_load ;
-  assign pred_held[7] = grade.\walk.g_context[7].walker.pred_gate.enable  & ~grade.\walk.g_context[7].walker.pred_load ;
-  assign pred_held[8] = grade.\walk.g_context[8].walker.pred_gate.enable  & ~grade.\walk.g_context[8].walker.pred_load ;
-  assign pred_held[9] = grade.\walk.g_context[9].walker.pred_gate.enable  & ~grade.\walk.g_context[9].walker.pred_load ;
-  assign pred_held[10] = grade.\walk.g_context[10].walker.pred_gate.enable  & ~grade.\walk.g_context[10].walker.pred_load ;
-  assign pred_held[11] = grade.\walk.g_context[11].walker.pred_gate.enable  & ~grade.\walk.g_context[11].walker.pred_load ;
-  assign pred_held[12] = grade.\walk.g_context[12].walker.pred_gate.enable  & ~grade.\walk.g_context[12].walker.pred_load ;
-  assign pred_held[13] = grade.\walk.g_context[13].walker.pred_gate.enable  & ~grade.\walk.g_context[13].walker.pred_load ;
-  assign pred_held[14] = grade.\walk.g_context[14].walker.pred_gate.enable  & ~grade.\walk.g_context[14].walker.pred_load ;
-  assign pred_held[15] = grade.\walk.g_context[15].walker.pred_gate.enable  & ~grade.\walk.g_context[15].walker.pred_load ;
-  assign pred_held[16] = grade.\walk.g_context[16].walker.pred_gate.enable  & ~grade.\walk.g_context[16].walker.pred_load ;
-
   always @(posedge core_clk) begin
     logic [3:0] status;
 
@@ -519,10 +476,6 @@ module grade_equal_tb;
       end
       if (|(grade.beat_grant & ~grade.beat_last)) early_beats++;
       if (grade.\ingress.main_free  & ~grade.\ingress.skid_valid  & ~grade.\ingress.transfer ) ingress_idle_loads++;
-      if (grade.\egress.out_gate.enable  & ~(grade.\egress.out_load  & (grade.\egress.out_from_queue  | grade.\egress.push ))) egress_out_held++;
-      if (grade.\egress.requested  & ~grade.\egress.push ) egress_entry_held++;
-      if (|payload_held) payload_holds++;
-      if (|pred_held) pred_holds++;
     end
   end
 
@@ -872,10 +825,6 @@ module grade_equal_tb;
     show("grade: injections on lane 1", injections_lane_one);
     show("grade: early beats of a probe sent", early_beats);
     show("grade: ingress main entry loaded without a beat", ingress_idle_loads);
-    show("grade: egress output gate open, register held", egress_out_held);
-    show("grade: egress entry gate open, entry held", egress_entry_held);
-    show("grade: context payload gate open, register held", payload_holds);
-    show("grade: context predecessor gate open, register held", pred_holds);
 
     for (int port = 0; port < PORTS; port++) begin
       if (port_mismatches[port] != 0) show({"samples with ", port_name[port], " different"}, port_mismatches[port]);

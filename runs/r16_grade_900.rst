@@ -1,0 +1,134 @@
+Runs 26 and 27: the 900 MHz grade
+=================================
+
+Release 2.0 runs ``core_clk`` at 1.111 ns with release 1.1's function,
+outline and pins (plan, section 900 MHz grade). Run 26 is the trials at
+placement, the clock tree and global route on the release's RTL with the lane
+gate change. Run 27 is ``make signoff`` from a clean checkout, which builds
+release 1.0, release 1.1 and the grade in one build folder. It was started at
+commit e42332a and went on at 6ee8b65 for the grade (see Run 27 below).
+
+Paths to mend
+-------------
+
+``make g900-endpoints`` timed release 1.1's final database (run 25) at SS
+with its extracted parasitics under ``constraints/hje_900_func.sdc``:
+
+.. code-block:: text
+
+   endpoints below 0 ps: 1079, worst -119.1 ps
+   pair walk -> lane_issue                    36 endpoints, worst   -119.1 ps
+   pair return_word -> walk                  281 endpoints, worst   -106.5 ps
+   pair egress -> egress                     500 endpoints, worst   -104.7 ps
+   pair egress -> res_tdata                   88 endpoints, worst   -103.0 ps
+   pair op_tvalid -> hash                     95 endpoints, worst    -51.4 ps
+
+390 of the 1,079 endpoints are clock gate enables. The worst path, from
+``walk.g_context[0].walker.slot_request`` to
+``lane_issue.g_lane[0].lane_gate.icg_split34/ENA``, spends 752 ps from the
+launching register's output through the arbiter and the bank conflict and
+210 ps in the enable's buffer tree, and its gate is clocked 95 ps before the
+launching register. The arbiters' priority chains were mapped as ripples: the
+path from ``busy`` to a context's ``pred_gate`` passes eight ``AND2`` and
+``AND3`` cells in a row.
+
+Run 26: trials
+--------------
+
+Both trials used release 1.1's RTL with the lane gate's enable taken from the
+lane's requests, in build folders of their own, at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - synthesis
+     - cells after synthesis
+     - placed WNS (ps)
+     - SLVT cells placed
+     - clock tree, before and after repair (ps)
+     - global route, before and after repair (ps)
+   * - 26a
+     - release's ABC script
+     - 50,582
+     - +52.9
+     - 671
+     - not run
+     - not run
+   * - 26b
+     - speed script
+     - 47,224
+     - +61.7
+     - 11
+     - -163.4, +49.1
+     - -32.7, +48.6 (no overflow)
+
+Placed figures use ideal clocks and placement parasitics. After the tree,
+trial 26b's worst endpoint before repair was a context's ``pred_gate`` enable,
+whose gate was clocked at 218.9 ps against 329.3 ps at the launching
+``return_word`` register. Repair then met every path with sizing and 106
+buffers. The speed script became the grade's synthesis setting.
+
+Run 27
+------
+
+Run 27 is ``make signoff`` in a fresh clone, with ``build`` linked to an empty
+folder under /var/cache, ``env -i`` and an empty home, at the pinned thread
+counts (four, seven for routing), with ``SIGNOFF_ARGS=--record``. Release
+1.0's stages were rebuilt bit for bit equal to run 25's (``1_synth.v`` to
+``6_1_groute.odb`` compared so far). The grade took three attempts in the
+same build folder. Each later attempt ran ``make g900-gds`` in the clone,
+fast-forwarded to the commit named, while release 1.0's stages went on.
+
+First grade (commit e42332a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch also opened the context and egress gates on wider conditions
+from flops, with the key compare, the load, the arbiter's push and
+``res_tready`` moved into hold multiplexers in front of the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - note
+   * - detailed placement (ideal clocks)
+     - +52.5
+     - worst ``return_word`` to the predecessor registers' hold multiplexer
+   * - clock tree, before and after repair
+     - -23.4, +50.3
+     - +2.8 after hold repair (974 buffers) and legalization
+   * - global route, before and after repair
+     - -132.6, -115.7
+     - no overflow
+   * - the same placement, routed again from scratch
+     - +18.0
+     - ``global_route`` on ``6_1_groute.odb`` in a separate session
+
+The stage's own figure after repair comes from the guides of the incremental
+route of the repairs, which detailed routing would have followed. The route
+was stopped 80 s into detailed routing. The grade's global route stage now
+routes once more from scratch (``g900/6_1_groute.tcl``).
+
+``grade-equal`` on this RTL found that the egress output register held the
+last beat through a core reset where release 1.1's loaded the empty beat:
+26,360 samples of ``res_tdata`` and ``res_tlast`` differed, none on a valid
+beat, and the four-state reset check failed with "res_tlast is x".
+
+Second grade (commit 6ee8b65)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold multiplexers loaded in reset as the held-open gates had. After the
+clock tree, setup read -40.5 ps before repair, +50.1 ps after it and +21.1
+ps after hold repair and legalization. The first global route then read
+-278.0 ps of setup and -25.3 ps of hold, with 1,013,546 um of wire for 61,330
+nets against trial 26b's 853,470 um for 54,213, though without overflow. The
+selects of the hold multiplexers drove up to 516 flops each, where the
+enables had driven a few gate copies. The first grade's clock tree database
+had held 58,453 cells, 5,490 more than trial 26b's. The run was stopped during the global
+route stage, and the context and egress gates went back to release 1.1's
+enables.
+
+Third grade (commit 4372a78)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
