@@ -319,3 +319,21 @@ The clock tree paths of the release 1.1 models move by less than 0.5 ps:
    * - FF
      - 145.5 to 225.7 ps
      - 36.8 to 58.6 ps
+
+Release 2.0
+-----------
+
+Release 2.0 is the 900 MHz grade of release 1.1. It has release 1.1's ports,
+pins and their order, outline and power grid, so its abstract takes release
+1.1's place at the top level without moving anything. The top level changes
+the period of ``core_clk`` to 1.111 ns, and with it the bound of the register
+handshake (``set_max_delay`` of one ``core_clk`` period between the two
+clocks and from the resets). The stream budgets stay at 560 ps in and 625 ps
+out, the ring at 4.0 ns each way and scan shift at 10 ns. The minimum core
+reset stays at 32 ``core_clk`` cycles, which is 35.6 ns at 1.111 ns. Its
+abstract and timing models are committed in ``views/g900`` and are written
+by ``make g900-views`` into ``build/hje_900/views``.
+
+The grade is a new netlist, so its scan chains are its own. The top level
+takes the grade's chain lengths, order and polarity with its abstract, and
+its scan patterns are generated for the grade's netlist.
