@@ -62,6 +62,8 @@ CLOCK_GATE_VT := SL
 ROUTE_ADJUSTMENT := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # the global route stage's scripts, the last one run (a grade may add its own)
 GROUTE_SCRIPTS ?= flow/6_1_groute.tcl
+# the metal ECO stage's script (a grade may have its own)
+METAL_SCRIPT ?= flow/6_2_metal.tcl
 ROUTE_PLACE_DISPLACEMENT := 100 100
 # Fill of both flavours: the filler placer takes the implant of the neighbouring cells.
 FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
@@ -112,7 +114,7 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb FORCE
 	$(call stage,6_2_eco,$< $(BUILD)/reports/route_drc.rpt flow/load_corners.tcl flow/extract.tcl flow/route_retry.tcl flow/6_2_eco.tcl $(FLOW_SDC),$(library_settings) $(eco_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_eco.tcl)
 
 $(BUILD)/6_2_metal.odb: $(BUILD)/6_2_eco.odb FORCE
-	$(call stage,6_2_metal,$< flow/load_corners.tcl flow/extract.tcl flow/route_retry.tcl flow/6_2_metal.tcl $(FLOW_SDC),$(library_settings) $(metal_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/6_2_metal.tcl)
+	$(call stage,6_2_metal,$< flow/load_corners.tcl flow/extract.tcl flow/route_retry.tcl $(METAL_SCRIPT) $(FLOW_SDC),$(library_settings) $(metal_settings),THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(METAL_SCRIPT))
 
 $(BUILD)/6_3_swap.odb: $(BUILD)/6_2_metal.odb FORCE
 	$(call stage,6_3_swap,$< flow/load_corners.tcl flow/extract.tcl flow/6_3_swap.tcl $(FLOW_SDC),$(library_settings) $(swap_settings),$(OPENROAD) flow/6_3_swap.tcl)

@@ -18,3 +18,6 @@ ABC_SCRIPT := +&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;
 
 # global route
 GROUTE_SCRIPTS := flow/6_1_groute.tcl g900/6_1_groute.tcl
+
+# metal ECO on the routed database, with a retry on routing violations
+METAL_SCRIPT := g900/6_2_metal.tcl

@@ -278,3 +278,23 @@ clocks and placement parasitics, so hold is not judged there.
      - 0 (sampled)
      - 9,256 um2
      - r15_release_1_1
+   * - 26a
+     - grade trial, release 1.1's RTL with the lane gate change, e42332a's flow with the release's ABC script
+     - detailed placement at 1.111 ns
+     - +52.9
+     - 0
+     - not judged
+     - not routed
+     - not run
+     - 7,704.9 LVT and 88.5 SLVT (placed)
+     - r16_grade_900
+   * - 26b
+     - as 26a, with the speed script
+     - global route at 1.111 ns
+     - +48.6 (global route, repaired)
+     - 0
+     - +8.3 (global route)
+     - 0
+     - not run
+     - not judged
+     - r16_grade_900
