@@ -132,3 +132,70 @@ enables.
 
 Third grade (commit 4372a78)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context and egress gates keep release 1.1's enables, so the RTL differs
+from release 1.1's in the lane gate's enable and the ingress main entry's load
+alone. Synthesis gave 47,509 cells (6,778 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS (ps)
+     - note
+   * - clock tree, before and after repair
+     - -214.2, +50.0
+     - +10.0
+     - worst before repair a context's ``pred_gate`` enable; +28.9 after hold
+       repair (246 buffers) and legalization
+   * - global route, before repair
+     - -37.3
+     - +3.3
+     - 853,470 um in trial 26b, 868,300 um here after repair, no overflow
+   * - global route, repaired (incremental guides)
+     - +49.1
+     - +10.0
+     -
+   * - global route, routed again from scratch
+     - -59.0
+     - +8.7
+     - TNS -515.3 ps; these guides were used
+   * - detailed route, extracted
+     - -78.3
+     - -4.0
+     - 0 violations after 8 iterations
+   * - ECO stage, after 269 SLVT swaps and its repair
+     - +6.8
+     - -4.0
+     -
+   * - ECO stage, routed again and extracted
+     - +1.3
+     - +9.0
+     -
+   * - ECO stage, after 7 more SLVT swaps
+     - +7.3
+     - +9.0
+     - 
+   * - metal ECO stage, first version
+     - 
+     - 
+     - 1 net over the slew limit and 17 nets with a V1 cut in a clock gate's
+       keep-out; the route stopped at DRT-1231 on
+       ``slot_xbar.g_bank[3].bank.macro_wdata[69]``'s ``SE``, was retried
+       after the wires of ``scan_en_tree_0_257_net`` were destroyed, and
+       then stood at 27 violations for 25 iterations
+
+On the grade, the full global route after the repairs read 108 ps worse than
+the incremental guides, where on the first grade it had read 134 ps better.
+Neither estimate is the closer one in both cases, and the second full route
+is kept because the grade's detailed route and ECO stage met setup from it.
+
+The 27 violations of the metal ECO stage lay between the 18 rerouted nets
+and clock wires that the router kept (``clknet_leaf_9_core_clk_trunk_7_net``,
+``egress.g_entry[0].entry_gate.gated_clk`` and others), on M2 to M6. The
+stage stopped without writing its database. The grade's metal ECO stage
+(``g900/6_2_metal.tcl``, the release's with one addition) now destroys the
+wires of every net that the route's report names and routes again, up to
+``ROUTE_RETRIES`` times. This was the first retried route after DRT-1231 seen
+to finish.
