@@ -301,14 +301,34 @@ route_with_retry $::env(ROUTE_RETRIES) release_keepout -output_drc $::env(BUILD)
   -droute_end_iter $::env(ROUTE_END_ITER)
 
 # The router can stall on violations between the nets that it routes again and wires that it
-# keeps: on run 27's grade, 27 violations against clock wires stood for 25 iterations. The
-# nets that the report names lose their wires and the route runs again, up to ROUTE_RETRIES
-# times.
+# keeps: on run 27's grade, 27 violations against clock wires stood for 25 iterations, and
+# stood again after the named nets were routed afresh. Each retry takes the V1 keep-out off
+# the micron around every violation, and the nets that the report names lose their wires and
+# are routed again, up to ROUTE_RETRIES times. The keep-out check after the route still holds
+# every cut.
 for {set round 1} {$round <= $::env(ROUTE_RETRIES)} {incr round} {
   set stream [open $::env(BUILD)/reports/metal_drc.rpt]
   set report [read $stream]
   close $stream
   if {![regexp -line {^\s*violation type:} $report]} break
+  set released 0
+  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    set xmin [expr {round(($x1 - 1.0) * $dbu)}]
+    set ymin [expr {round(($y1 - 1.0) * $dbu)}]
+    set xmax [expr {round(($x2 + 1.0) * $dbu)}]
+    set ymax [expr {round(($y2 + 1.0) * $dbu)}]
+    set kept {}
+    foreach obstruction $obstructions {
+      set box [$obstruction getBBox]
+      if {[$box xMax] > $xmin && [$box xMin] < $xmax && [$box yMax] > $ymin && [$box yMin] < $ymax} {
+        odb::dbObstruction_destroy $obstruction
+        incr released
+      } else {
+        lappend kept $obstruction
+      }
+    }
+    set obstructions $kept
+  }
   set named [dict create]
   foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
     set net [$block findNet $name]
@@ -325,7 +345,7 @@ for {set round 1} {$round <= $::env(ROUTE_RETRIES)} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "metal eco: violation retry $round, wires of [dict size $named] nets destroyed, routed again"
+  puts "metal eco: violation retry $round, $released keep-out boxes removed, wires of [dict size $named] nets destroyed, routed again"
   route_with_retry $::env(ROUTE_RETRIES) release_keepout -output_drc $::env(BUILD)/reports/metal_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ROUTE_END_ITER)
 }
