@@ -11,23 +11,27 @@ Yosys and OpenROAD scripts, around 16 SRAM macros.
 
 ## Status
 
-Two releases are signed off. Release 1.0 (commit 104c6e5) is the block as
-first built. Release 1.1 adds the `MISS_COUNT` register and a new `ID` value
-as a functional ECO on release 1.0's routed database (see "Release 1.1"
-below). Run 25, a clean `make signoff` at commit 9dccd20, rebuilt release 1.0
-and then the ECO and ended "SIGNOFF PASS hje: 28 passed" and "SIGNOFF PASS
-hje-eco: 29 passed", with every own check passing on both databases
-("signoff: 15 passed, 0 failed"). `signoff/pending` is empty.
+Two releases are signed off, and a third is in closure. Release 1.0 (commit
+104c6e5) is the block as first built. Release 1.1 adds the `MISS_COUNT`
+register and a new `ID` value as a functional ECO on release 1.0's routed
+database (see "Release 1.1" below). Release 2.0 is a 900 MHz grade of release
+1.1 with the same pins and outline (see "Release 2.0" below); it is not signed
+off yet. Run 27, a clean `make signoff` started at commit e42332a, rebuilt
+release 1.0 and the ECO with databases equal bit for bit to run 25's and
+ended "SIGNOFF PASS hje: 28 passed" and "SIGNOFF PASS hje-eco: 29 passed",
+with every own check passing on both. `signoff/pending` is empty.
 
 Run 23 is the clean rebuild of release 1.0 from a fresh clone (every stage
 from an empty build folder, `env -i` with an empty home, four threads and
-seven for routing) of the flow that commit 1e97c78 holds; every later commit
-leaves release 1.0's stage inputs unchanged, and run 25 rebuilt its databases
-bit for bit (run record "Runs 24 and 25"). The RTL of release 1.0 is frozen
-at commit 90344f0, and release 1.1's change is a patch in `eco/`. Figures
-below name the run that made them; the runs are in `runs/`, and
-`runs/signoff.csv` holds run 25's recorded figures of both configurations.
-The table gives release 1.0; release 1.1's are in its own section.
+seven for routing) of the flow that commit 1e97c78 holds. Later commits
+changed release 1.0's stage scripts only in where they take the constraints
+and the ABC script from, and runs 25 and 27 rebuilt its databases bit for bit (run records
+"Runs 24 and 25", "Runs 26 and 27"). The RTL of release 1.0 is frozen at
+commit 90344f0, release 1.1's change is a patch in `eco/` and the grade's a
+patch in `g900/`. Figures below name the run that made them; the runs are in
+`runs/`, and `runs/signoff.csv` holds run 25's recorded figures of both
+released configurations. The table gives release 1.0; the others are in
+their own sections.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -88,8 +92,17 @@ Open:
   clock wires; the other six and 252 windows in all are unchecked.
 - The route retry (`make route-retry-bad`) met a real DRT-1231 in three ECO
   trials (run 24a to 24c) and destroyed the named net's wires each time, but
-  each trial was stopped during the second route, so no retried route has
-  been seen to finish. The final ECO route needed no retry.
+  each trial was stopped during the second route. The first retried route
+  seen to finish was the grade's metal ECO stage in run 27, which then stood
+  at 27 other violations.
+- A core reset asserted in the last two ring cycles before the register
+  crossing answers a pending read is seen by the ring side after the
+  acknowledge, so the read answers without error with the value read before
+  the reset, in every release. The interface says that an access pending
+  while the core is in reset fails. Found by `make -C tests reset-step`,
+  which accepts either answer there; the testbench's own case asserts its
+  resets before the request reaches the core and never meets it
+  (Jigsaw-HJE verification, section 900 MHz grade).
 - The `core_clk` trunk takes 216.3 ps to its tap buffer against the plan's
   150 ps share; the whole insertion is within its limit.
 - Release 1.1's longest scan chain is 715 flops against 683, so a shift takes
@@ -157,6 +170,57 @@ ended "SIGNOFF PASS hje-eco: 30 passed; not applicable: lock, antenna, levels, f
 From a clean checkout, `make signoff` took 2 h 3 min to release 1.0's GDS and
 1 h 39 min more for release 1.0's views, sign-off and own checks, the ECO
 (45 min), and the ECO's views, sign-off and own checks, on run 25's machine.
+
+## Release 2.0
+
+Release 2.0 is the 900 MHz grade of release 1.1: `core_clk` at 1.111 ns at SS,
+with release 1.1's function, registers (`ID` reads 0x484A4502), outline and
+pins (plan, section 900 MHz grade). Its RTL is release 1.1's with
+`g900/rtl.patch`, which changes two enables: the lane gate opens on any request
+of its lane, and the ingress main entry loads whenever it is free. It is built
+from synthesis by the release's stage scripts with the settings in
+`g900/settings.mk`, into `build/hje_900` (`make g900-gds`). Synthesis maps with
+the flow scripts' speed script for ABC, the global route stage ends with a
+second, full global route, and the metal ECO stage (`g900/6_2_metal.tcl`)
+retries a route that stalls on violations. Its configuration is
+`signoff/hje_900.toml`, which includes the locked
+`signoff/hje_900.limits.toml` and holds the ports, pins, pin order and outline
+to release 1.1's final database (`[frozen]`). The top level changes the clock
+period and takes the grade's scan data (doc/integration.rst, section Release
+2.0).
+
+The grade is not signed off. Run 27's third grade reached a routed database
+that meets setup and hold after the ECO stage on the router's extraction,
++7.3 ps at SS and +9.0 ps at FF, and its metal ECO stage then stalled at 27
+routing violations (run record "Runs 26 and 27"). The stage's retry was
+written and started again in the same build folder; sign-off, the views and
+the own checks on the final database have not run.
+
+| target | specification | measured | run, check |
+| --- | --- | --- | --- |
+| core clock at SS | 1.111 ns, no negative slack | setup +7.3 ps, hold +9.0 ps after the ECO stage (the flow's extraction, not sign-off) | run 27, `6_2_eco` log |
+| probe latency, chain link, throughput | 15 and 9 cycles, 2.0 cycles an operation | 13, 7, 1.167 | bench at commit 4372a78 |
+| line and branch coverage | 90% | 99.72% and 99.70% | `signoff --only coverage` at 4372a78 |
+| mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | `signoff --only mutants` at 4372a78 |
+| function at the ports | release 1.1's | every output equal in every cycle of 110,000 core cycles of random traffic with resets | `make -C tests grade-equal` |
+| core reset against a pending ring read | the read fails | every core cycle of the crossing hit at lags 1 to 3, 66 steps a lag | `make -C tests reset-step DESIGN_JSON=g900/design.json` |
+| size | about 50,000 cells | 47,509 after synthesis | run 27, synthesis |
+| outline and pins | release 1.1's | not yet checked (`[frozen]`) | |
+
+Where each check runs: `make ci` runs the grade's lock, design, bench and
+mutants, its flow through detailed placement and `signoff --early` on that
+database. `make signoff` runs the rest: the grade's flow to GDS, its views,
+`signoff` on its configuration, the own checks on its database
+(`make g900-own-checks`, with `grade-equal`) and the views check.
+
+Open for the grade:
+
+- Sign-off of the final database, with the views in `views/g900`, which are
+  not committed yet, and the own checks on it.
+- The metal ECO stage's retry has not been seen to end clean.
+- The global router's two estimates after repair differed by 108 and 134 ps
+  in opposite directions on two grades, so neither is a good guide to the
+  detailed route.
 
 ## Views
 
