@@ -866,6 +866,14 @@ placement. On the first grade's database, the guides left by the incremental
 route of the repairs read -115.7 ps of setup at SS, and a full route of the
 same placement +18.0 ps.
 
+The grade's metal ECO stage is the release's with a retry on routing
+violations. On run 27's third grade the stage's route stood at 27 violations
+between its 18 rerouted nets and clock wires for 25 iterations, and again
+after those nets were routed afresh. Each retry now takes the V1 keep-out off
+the micron around every violation, destroys the wires of every net that the
+router's report names and routes again. The keep-out check after the route
+still holds every cut.
+
 The outline, core, macro places, pins, power grid and clock tree structure are
 the release's, and the settings of those stages are unchanged. The [frozen]
 check of the grade's configuration holds its ports, pins, pin order and
