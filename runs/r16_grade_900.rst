@@ -74,11 +74,34 @@ Run 27
 
 Run 27 is ``make signoff`` in a fresh clone, with ``build`` linked to an empty
 folder under /var/cache, ``env -i`` and an empty home, at the pinned thread
-counts (four, seven for routing), with ``SIGNOFF_ARGS=--record``. Release
-1.0's stages were rebuilt bit for bit equal to run 25's (``1_synth.v`` to
-``6_1_groute.odb`` compared so far). The grade took three attempts in the
-same build folder. Each later attempt ran ``make g900-gds`` in the clone,
-fast-forwarded to the commit named, while release 1.0's stages went on.
+counts (four, seven for routing), with ``SIGNOFF_ARGS=--record``. It started
+at 03:54 and built release 1.0 and the grade side by side.
+
+Release 1.0's databases from ``1_synth.v`` to ``6_final.odb`` are equal bit
+for bit to run 25's, and so is the ECO's ``6_final.odb``. Release 1.0's GDS
+has the same size and differs in 834 bytes, the first of them the library's
+date stamp. The releases' steps of ``scripts/signoff.sh`` then ran:
+
+.. code-block:: text
+
+   05:58:37 6_final_gds: done in 15 s
+   06:18:45 SIGNOFF PASS hje: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   06:25:14 signoff: own-checks passed      (8 passed, reset-step among them)
+   06:28:50 signoff: views-check-bad passed
+   07:15:52 signoff: eco passed
+   07:39:41 SIGNOFF PASS hje-eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+   07:43:30 signoff: eco-own-checks passed
+
+``--record`` left ``runs/signoff.csv`` unchanged. The script was stopped at
+07:45, during release 1.1's views check, so that its grade steps would not
+start a second build of the grade in the folder where the third grade's
+metal ECO stage was running. The views check ended by itself ("every port
+edge within 3 ps" at SS, TT and FF), and ``make eco-views-check-bad`` was
+then run by hand in the clone and passed.
+
+The grade took three attempts in the same build folder. Each later attempt
+ran ``make g900-gds`` in the clone, fast-forwarded to the commit named, with
+``env -i`` and the same home, while the releases' stages went on.
 
 First grade (commit e42332a)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
