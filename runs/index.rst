@@ -298,3 +298,13 @@ clocks and placement parasitics, so hold is not judged there.
      - not run
      - not judged
      - r16_grade_900
+   * - 27
+     - e42332a clean clone; the grade from 6ee8b65, 4372a78, f180420 and d926b10
+     - GDS and whole sign-off of releases 1.0 and 1.1; the grade to its ECO stage
+     - +7.3 (grade, flow's extraction after the ECO stage)
+     - 0
+     - +9.0 (grade, flow's extraction, FF)
+     - 0
+     - 0 (router, grade's detailed route)
+     - not judged
+     - r16_grade_900
