@@ -872,7 +872,10 @@ between its 18 rerouted nets and clock wires for 25 iterations, and again
 after those nets were routed afresh. Each retry now takes the V1 keep-out off
 the micron around every violation, destroys the wires of every net that the
 router's report names and routes again. The keep-out check after the route
-still holds every cut.
+still holds every cut. On run 27's third grade both retries stood at the same
+27 violations, with 224 keep-out boxes taken off in the first, so the
+violations do not come from the keep-out, and the stage has not ended clean
+on the grade.
 
 The outline, core, macro places, pins, power grid and clock tree structure are
 the release's, and the settings of those stages are unchanged. The [frozen]

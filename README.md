@@ -190,11 +190,13 @@ period and takes the grade's scan data (doc/integration.rst, section Release
 2.0).
 
 The grade is not signed off. Run 27's third grade reached a routed database
-that meets setup and hold after the ECO stage on the router's extraction,
-+7.3 ps at SS and +9.0 ps at FF, and its metal ECO stage then stalled at 27
-routing violations (run record "Runs 26 and 27"). The stage's retry was
-written and started again in the same build folder; sign-off, the views and
-the own checks on the final database have not run.
+that meets setup and hold after the ECO stage on the flow's extraction, +7.3
+ps at SS and +9.0 ps at FF. Its metal ECO stage then stood at 27 routing
+violations between the 18 nets that it routes again and clock wires, and
+stood at the same 27 after two retries that took the V1 keep-out off around
+them and routed the named nets afresh (run record "Runs 26 and 27"). No final
+database, GDS or views of the grade exist yet, so sign-off and the own checks
+on its layout have not run.
 
 | target | specification | measured | run, check |
 | --- | --- | --- | --- |
@@ -217,7 +219,9 @@ Open for the grade:
 
 - Sign-off of the final database, with the views in `views/g900`, which are
   not committed yet, and the own checks on it.
-- The metal ECO stage's retry has not been seen to end clean.
+- The metal ECO stage does not end clean on the grade: 27 violations on M2
+  to M6 between its rerouted nets and clock wires, in 12 places, stand after
+  the nets on both sides are routed afresh.
 - The global router's two estimates after repair differed by 108 and 134 ps
   in opposite directions on two grades, so neither is a good guide to the
   detailed route.
