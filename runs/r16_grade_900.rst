@@ -222,3 +222,43 @@ stage stopped without writing its database. The grade's metal ECO stage
 wires of every net that the route's report names and routes again, up to
 ``ROUTE_RETRIES`` times. This was the first retried route after DRT-1231 seen
 to finish.
+
+Run again from the ECO stage's database (commit f180420), the stage met the
+same DRT-1231, retried it, and stood at the same 27 violations. Its first
+violation retry routed the 18 named nets afresh and came back to 27. The
+retry was then made to take the V1 keep-out off the micron around each
+violation as well (commit d926b10), and the stage was run once more:
+
+.. code-block:: text
+
+   metal eco: 1 nets over the slew limit, 24282 V1 keep-out boxes, 17 nets with a V1 cut in a keep-out
+   route retry 1: DRT-1231 at 1 pins, wires of scan_en_tree_0_257_net destroyed, routed again
+   metal eco: violation retry 1, 224 keep-out boxes removed, wires of 18 nets destroyed, routed again
+   metal eco: violation retry 2, 0 keep-out boxes removed, wires of 18 nets destroyed, routed again
+
+Each retry ended at the same 27 violations, in 12 places on M2 to M6:
+Metal Spacing, end-of-line spacing and keep-out and cut spacing between the
+rerouted nets (the slew net ``net4550``, the 17 nets with V1 cuts near clock
+gates, ``scan_en_tree_0_1_net``) and clock leaf nets or pins, at about (11.9,
+25.7), (91.8, 45.0), (273.0, 115.8) and (155.4, 19.3) um among others. The
+keep-out is therefore not their cause. The full detailed route of the same
+cells had ended with none, so the router needs room that only wires it does
+not touch can give. The stage did not write its database, and the grade has
+no final database, GDS or views yet.
+
+Still open
+----------
+
+* The grade's metal ECO stage does not end clean. A next attempt can take
+  the wires of every net within a few microns of each violation off as
+  well, or leave the V1 keep-out conflicts to the detailed route of the full
+  design with the keep-out in place. Neither was tried.
+* Swap, final database, GDS, views (``views/g900``), ``signoff run
+  signoff/hje_900.toml``, the own checks on the grade's layout (clock check,
+  scan shift, Vt mix, views check, each with its bad case) and ``--release``
+  have not run on the grade.
+* The global router's estimates after repair disagree by 108 and 134 ps in
+  opposite directions on two grades.
+* Run 27's releases were signed off again in this run, but the script was
+  stopped before its grade steps, so the run's own summary line ("signoff: N
+  passed, M failed") was not printed.
