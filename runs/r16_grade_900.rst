@@ -236,11 +236,13 @@ violation as well (commit d926b10), and the stage was run once more:
    metal eco: violation retry 1, 224 keep-out boxes removed, wires of 18 nets destroyed, routed again
    metal eco: violation retry 2, 0 keep-out boxes removed, wires of 18 nets destroyed, routed again
 
-Each retry ended at the same 27 violations, in 12 places on M2 to M6:
-Metal Spacing, end-of-line spacing and keep-out and cut spacing between the
-rerouted nets (the slew net ``net4550``, the 17 nets with V1 cuts near clock
-gates, ``scan_en_tree_0_1_net``) and clock leaf nets or pins, at about (11.9,
-25.7), (91.8, 45.0), (273.0, 115.8) and (155.4, 19.3) um among others. The
+Each retry ended at 27 violations, in 12 places on M2 to M6. After the first
+violation retry they were 14 shorts, 9 end-of-line keep-out, one each of
+cut short, cut spacing, end-of-line spacing and metal spacing, between 18
+signal and clock nets (among them ``net4550``, ``scan_en_tree_0_1_net``,
+``egress.g_entry[0].entry_gate.gated_clk`` and five clock leaf nets), at
+about (11.9, 25.7), (91.8, 45.0), (273.0, 115.8) and (155.4, 19.3) um among
+others. Every retry destroyed the wires of all 18 before routing them again. The
 keep-out is therefore not their cause. The full detailed route of the same
 cells had ended with none, so the router needs room that only wires it does
 not touch can give. The stage did not write its database, and the grade has
