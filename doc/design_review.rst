@@ -347,7 +347,7 @@ second. The runs named here are described in the run record "Runs 26 and 27".
      - The list comes from every endpoint of release 1.1's final database
        timed at 1.111 ns, and the plan gives each stream port's budget.
      - ``make g900-endpoints`` (1,079 endpoints, by unit and by port); the
-       grade's ``timing`` checks
+       grade's ``timing`` checks, not run yet
    * - G2
      - The bounds leave two cycles on the probe (13 of 15) and two on each
        link (7 of 9), and every added register stage in the walk loop costs
@@ -408,7 +408,9 @@ second. The runs named here are described in the run record "Runs 26 and 27".
        route read -278.0 ps with 18.8% more wire. The context and egress
        gates keep release 1.1's enables, and their rows are mended by
        synthesis and repair, as in trial 26b.
-     - run 27, the grade's ``slack`` check
+     - the grade's ``slack`` check, not run yet; run 27's grade met setup
+       and hold after its ECO stage on the flow's extraction (+7.3 and
+       +9.0 ps)
    * - G8
      - The payload and predecessor gates still open on a context's load,
        which the scoreboard's allocation decides in the same cycle, so the
@@ -417,7 +419,9 @@ second. The runs named here are described in the run record "Runs 26 and 27".
      - The gates keep release 1.1's enables, load included. The priority pick
        is mapped as a balanced tree by the speed script, and repair meets the
        path after the clock tree.
-     - run 27, the grade's ``slack`` check
+     - the grade's ``slack`` check, not run yet; run 27's grade met setup
+       and hold after its ECO stage on the flow's extraction (+7.3 and
+       +9.0 ps)
    * - G9
      - The synchronized core reset misses by 36.4 ps to the return gates, and
        the ports that it drives keep +0.6 and +9.3 ps at 1.111 ns, with no
@@ -425,7 +429,9 @@ second. The runs named here are described in the run record "Runs 26 and 27".
      - moderate
      - Left to the flow, which buffers the reset tree for timing after the
        clock tree. The ports' slack is given in the run record.
-     - run 27, the grade's ``slack`` check
+     - the grade's ``slack`` check, not run yet; run 27's grade met setup
+       and hold after its ECO stage on the flow's extraction (+7.3 and
+       +9.0 ps)
    * - G10
      - The lane registers and the ingress main entry now take values that
        release 1.1 never held, and nothing checked that every use is
@@ -450,7 +456,7 @@ second. The runs named here are described in the run record "Runs 26 and 27".
        new scan data as well as the new period.
      - moderate
      - The plan and the integration notes give the grade's own chains.
-     - scan shift on the grade's database
+     - scan shift on the grade's database, not run yet (no final database)
    * - G13
      - 32 ``core_clk`` cycles of core reset last 35.6 ns at 1.111 ns, not the
        40 ns of the plan's derivation.

@@ -331,8 +331,9 @@ handshake (``set_max_delay`` of one ``core_clk`` period between the two
 clocks and from the resets). The stream budgets stay at 560 ps in and 625 ps
 out, the ring at 4.0 ns each way and scan shift at 10 ns. The minimum core
 reset stays at 32 ``core_clk`` cycles, which is 35.6 ns at 1.111 ns. Its
-abstract and timing models are committed in ``views/g900`` and are written
-by ``make g900-views`` into ``build/hje_900/views``.
+abstract and timing models are written by ``make g900-views`` into
+``build/hje_900/views`` and go to ``views/g900``. The grade has no final
+database yet, so no views of it exist.
 
 The grade is a new netlist, so its scan chains are its own. The top level
 takes the grade's chain lengths, order and polarity with its abstract, and
