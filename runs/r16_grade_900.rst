@@ -235,6 +235,8 @@ violation as well (commit d926b10), and the stage was run once more:
    route retry 1: DRT-1231 at 1 pins, wires of scan_en_tree_0_257_net destroyed, routed again
    metal eco: violation retry 1, 224 keep-out boxes removed, wires of 18 nets destroyed, routed again
    metal eco: violation retry 2, 0 keep-out boxes removed, wires of 18 nets destroyed, routed again
+   metal eco: 27 routing violations, 0 nets with a V1 cut in a keep-out after the route
+   ERROR the metal ECO route left 27 violations and 0 nets in a keep-out
 
 Each retry ended at 27 violations, in 12 places on M2 to M6. After the first
 violation retry they were 14 shorts, 9 end-of-line keep-out, one each of
