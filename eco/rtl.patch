@@ -1,14 +1,15 @@
 --- a/rtl/hje.sv
 +++ b/rtl/hje.sv
-@@ -60,6 +60,7 @@
+@@ -60,6 +60,8 @@
    logic                                  inject_taken;
    logic                                  count_op;
    logic                                  count_result;
 +  logic                                  count_miss;
++  logic                                  egress_idle;
    logic                                  count_hazard;
    logic                                  count_full;
    logic [1:0]                            count_parity;
-@@ -214,7 +215,8 @@
+@@ -214,11 +216,13 @@
      .count_result(count_result),
      .count_hazard(count_hazard),
      .count_full(count_full),
@@ -18,29 +19,37 @@
    );
  
    // table initialization
-@@ -437,7 +439,8 @@
+-  assign quiet = ~ingress_valid & ~hash_valid & ~|busy & head_idle;
++  // result beats still queued for res_* hold the command too
++  assign quiet = ~ingress_valid & ~hash_valid & ~|busy & head_idle & egress_idle;
+ 
+   hje_init init (
+     .clk(core_clk),
+@@ -437,7 +441,9 @@
      .res_tready(res_tready),
      .res_tdata(res_tdata),
      .res_tlast(res_tlast),
 -    .count_result(count_result)
 +    .count_result(count_result),
-+    .count_miss(count_miss)
++    .count_miss(count_miss),
++    .idle(egress_idle)
    );
  
  endmodule
 --- a/rtl/hje_egress.sv
 +++ b/rtl/hje_egress.sv
-@@ -14,7 +14,8 @@
+@@ -14,7 +14,9 @@
    input  logic                           res_tready,
    output logic [127:0]                   res_tdata,
    output logic                           res_tlast,
 -  output logic                           count_result
 +  output logic                           count_result,
-+  output logic                           count_miss
++  output logic                           count_miss,
++  output logic                           idle
  );
  
    localparam int DEPTH = 4;
-@@ -69,8 +70,10 @@
+@@ -69,8 +71,10 @@
        mask <= '0;
        out_valid <= 1'b0;
        count_result <= 1'b0;
@@ -51,6 +60,14 @@
        if (queue_write) begin
          write_pointer <= write_pointer + 1'b1;
        end
+@@ -128,6 +132,7 @@
+   end
+ 
+   assign res_tvalid = out_valid & rst_n;
++  assign idle = ~out_valid & (count == 0);
+   assign res_tdata = out_beat[127:0];
+   assign res_tlast = out_beat[128];
+ 
 --- a/rtl/hje_regs.sv
 +++ b/rtl/hje_regs.sv
 @@ -24,10 +24,11 @@
