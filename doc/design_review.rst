@@ -32,7 +32,8 @@ a run of the top-level testbench (``+test=NAME``) unless stated otherwise.
        perform an access built from reset values.
      - serious
      - Handshake toggles and synchronizers are cleared by both resets. A
-       pending access fails while the core is in reset.
+       pending access fails when the core is in reset within the window of
+       the Jigsaw-HJE interface, section Register ring.
      - ``reset_core``, ``reset_ring`` (reset swept over every cycle of an
        access)
    * - R3

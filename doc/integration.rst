@@ -106,8 +106,9 @@ Resets
 synchronized inside the block. ``core_rst_n`` must be held at least 32
 ``core_clk`` cycles and ``ring_rst_n`` at least 4 ``ring_clk`` cycles, both
 with their clocks running. After ``core_rst_n`` the block initializes its
-table for at most 300 cycles before ``op_tready`` rises. The ring keeps
-forwarding frames while the core is in reset.
+table, and ``op_tready`` rises at most 300 ``core_clk`` cycles after
+``core_rst_n`` rises. The ring keeps forwarding frames while the core is in
+reset.
 
 Test
 ----

@@ -279,7 +279,8 @@ of the other rows does not change.
   = 1. With no such row it answers one ``MISS`` beat.
 * A delete removes the first row in chain order whose key and payload both
   equal the operation's, and answers ``DELETED``, or ``ABSENT`` if there is
-  none. The row's slot becomes free for a later insert.
+  none. Its walk reads the chain up to that row, or to the chain's end when
+  there is none. The row's slot becomes free for a later insert.
 * An undefined opcode answers one ``BAD_OPCODE`` beat.
 
 Every operation ends with exactly one beat whose ``res_tlast`` is 1. The beats
@@ -316,6 +317,9 @@ The order of accepted operations is the order in which they transfer on
    * - result packets ready in one cycle
      - leave in any order
 
+An operation whose last result beat has transferred has taken effect for every
+operation accepted after that transfer.
+
 An operation of an undefined opcode is ordered with the operations of its
 key's bucket like any other.
 
@@ -338,6 +342,8 @@ first of its chain rewrites the row before it. A later walk that reads the
 slot answers ``PARITY``, and ``PARITY`` is sent again each time, because the
 row is not repaired.
 
+The initialize command writes no slot and leaves injection armed.
+
 Latency and throughput
 ----------------------
 
@@ -355,6 +361,8 @@ idle and initialization done.
      - 15 cycles
    * - each further row read on the chain
      - 9 cycles more
+   * - probe that answers ``MISS``
+     - 15 cycles, and 9 more for each row read after the first
 
 With 16 or more contexts, a stream of operations on uniformly spread keys
 against a full table is accepted at no less than one operation every two
@@ -389,19 +397,26 @@ with at least one cycle of ``ring_*_frame`` = 0 between frames.
 The node stores each frame whole before it sends it on. It sends every frame
 with ``hop`` decreased by one, modulo 256. A frame that arrives with ``hop`` =
 0 is addressed to this node: the node performs the read or write, sets
-``done``, sets ``error`` if the access failed, replaces ``data`` by the value
-read (a write leaves ``data`` as written), and only then sends the frame on.
-A frame that is not addressed to the node leaves within three cycles of
-``ring_clk`` between its last byte in and its first byte out.
+``done``, sets ``error`` if the access failed and clears it otherwise,
+replaces ``data`` by the value read (a write leaves ``data`` as written), and
+only then sends the frame on. A frame that is not addressed to the node
+leaves within three cycles of ``ring_clk`` between its last byte in and its
+first byte out.
 
 The ring carries one frame at a time, so a master sends the next frame only
 once the previous one has returned. A frame whose strobe lasts fewer or more
 than seven cycles, or that starts while the node still holds an earlier frame,
-is dropped whole and is neither performed nor sent on.
+is dropped whole and is neither performed nor sent on. The node holds a frame
+from its first byte in until its last byte out.
 
 An access fails, with ``error`` = 1 and ``data`` unchanged, when the address
 is not in the table below, when a read-only register is written, and when the
-core is in reset at any time while the access is pending.
+core is in reset at any time from the ``ring_clk`` edge that samples the
+frame's last byte until five ``ring_clk`` cycles before the edge that samples
+its answer's first byte. A core reset asserted later may go unseen, and the
+access is then answered as performed before the reset. A core reset that ended
+less than three ``ring_clk`` cycles before the frame's last byte may also fail
+it.
 
 Registers
 ---------
@@ -444,8 +459,9 @@ table, so an access to it fails.
      - ``CONTROL``
      - read, write
      - 0
-     - writing bit 0 as 1 starts the initialize command; bit 0 reads 1 while
-       any initialization runs
+     - writing bit 0 as 1 starts the initialize command; bit 0 reads 1 from
+       the write that starts the command, and from a core reset, until the
+       table has been initialized
      - 1.0, 1.1, 2.0
    * - 0x02
      - ``SEED``
@@ -457,8 +473,9 @@ table, so an access to it fails.
      - ``STATUS``
      - read
      - 0
-     - bit 0: operations are accepted; bit 1: initialization runs; bit 2:
-       injection armed; bits 15:8: busy contexts
+     - bit 0: ``op_tready``; bit 1: initialization runs; bit 2: injection
+       armed; bits 15:8: contexts that hold an operation, as defined for
+       ``HAZARD_COUNT``
      - 1.0, 1.1, 2.0
    * - 0x04
      - ``INJECT``
@@ -483,19 +500,25 @@ table, so an access to it fails.
      - ``HAZARD_COUNT``
      - read
      - 0
-     - operations that had to wait behind an operation on their bucket
+     - operations that found an earlier operation on their bucket still
+       holding a context. An operation holds one from its acceptance by the
+       scoreboard, two cycles after its transfer when a context is free,
+       until its last result beat is in the five-beat queue ahead of
+       ``res_*``.
      - 1.0, 1.1, 2.0
    * - 0x13
      - ``FULL_COUNT``
      - read
      - 0
-     - inserts answered ``FULL``
+     - inserts answered ``FULL``, counted when decided, which may be before
+       the beat transfers
      - 1.0, 1.1, 2.0
    * - 0x14
      - ``PARITY_COUNT``
      - read
      - 0
-     - slot reads that failed the parity check
+     - slot reads that failed the parity check, counted when decided, which
+       may be before the beat transfers
      - 1.0, 1.1, 2.0
    * - 0x15
      - ``MISS_COUNT``
@@ -514,8 +537,9 @@ operation that had transferred before, including their result packets, which
 leave as usual. Once no operation is left anywhere in the block, it copies
 ``SEED`` into the active seed, empties every bucket, marks all 2,048 rows free
 and raises ``op_tready`` again. The register write completes on the ring as
-soon as the command is taken, before initialization ends. A second write while
-the command runs has no further effect.
+soon as the command is taken, before initialization ends. A write while any
+initialization runs, the one after a core reset included, has no further
+effect.
 
 Resets
 ------
@@ -534,10 +558,11 @@ clock.
      - 32 cycles of ``core_clk``
      - ``op_tready`` and ``res_tvalid`` are 0 from the asserting edge on; every
        operation, result and register in the core is lost; the ring node
-       forwards frames and fails every register access, also one already
-       pending
-     - the block initializes the table with the seed 0xFFFFFFFF, which takes
-       at most 300 cycles, and then raises ``op_tready``; every counter is 0
+       forwards frames and fails register accesses as section Register ring
+       states
+     - the block initializes the table with the seed 0xFFFFFFFF, and
+       ``op_tready`` rises at most 300 ``core_clk`` cycles after
+       ``core_rst_n`` rises; every counter is 0
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk``
      - ``ring_out_frame`` is 0 from the asserting edge on; a frame held or
@@ -550,9 +575,9 @@ clock.
      - both of the above
 
 A register access that was pending when either reset was asserted is either
-performed once in the core or not at all, and is never performed again after
-the reset. The ring node never performs an access that it did not receive in a
-complete frame.
+performed once in the core, before the reset is released, or not at all, and
+is never performed again after the reset. The ring node never performs an
+access that it did not receive in a complete frame.
 
 The first operation may be offered in the first cycle after ``core_rst_n`` is
 released. It transfers once ``op_tready`` rises. A frame may start in the

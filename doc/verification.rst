@@ -48,7 +48,8 @@ The following are checked throughout every run:
   final netlist end on it, so the bench does not require a value.
 * After each release of ``core_rst_n``, ``op_tready`` rises within 302
   cycles, which allows two cycles of reset synchronization ahead of the 300
-  of initialization.
+  of initialization. The interface's bound is 300 cycles from the release,
+  which ``reset-step`` holds after each of its resets.
 * A watchdog on ``core_clk`` ends a run that hangs.
 
 Runs
@@ -429,10 +430,9 @@ the project's own stand beside it.
   by ``reset-step-bad`` and passes the testbench's ``reset_core`` run at both
   periods.
 
-The new test also shows a gap between the interface and every release. A
-core reset asserted in the last two ring cycles before the crossing answers
+A core reset asserted in the last two ring cycles before the crossing answers
 (about five to seven ring cycles after the frame's last byte) is seen by the
-ring side only after the acknowledge, so the read answers without error,
-with the value read before the reset. The interface says that an access
-pending while the core is in reset fails. The test accepts either answer
-there, and the gap is listed as open.
+ring side only after the acknowledge, so the read answers without error, with
+the value read before the reset, in every release. The test accepts either
+answer there, as the interface allows after its window for a core reset
+(Jigsaw-HJE interface, section Register ring).

@@ -5,7 +5,7 @@ module reset_step_tb;
   localparam real RING_HALF = 5.003;
   localparam longint RING_PS = 10006;
   localparam int RESET_CYCLES = 32;
-  localparam int READY_LIMIT = 302;
+  localparam int READY_LIMIT = 300;
   localparam int REPLY_LIMIT = 400;
   localparam int MAX_LAG = 3;
   localparam int INDEX_OFFSET = 64;

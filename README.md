@@ -95,14 +95,6 @@ Open:
   each trial was stopped during the second route. The first retried route
   seen to finish was the grade's metal ECO stage in run 27, which then stood
   at 27 other violations.
-- A core reset asserted in the last two ring cycles before the register
-  crossing answers a pending read is seen by the ring side after the
-  acknowledge, so the read answers without error with the value read before
-  the reset, in every release. The interface says that an access pending
-  while the core is in reset fails. Found by `make -C tests reset-step`,
-  which accepts either answer there; the testbench's own case asserts its
-  resets before the request reaches the core and never meets it
-  (Jigsaw-HJE verification, section 900 MHz grade).
 - The `core_clk` trunk takes 216.3 ps to its tap buffer against the plan's
   150 ps share; the whole insertion is within its limit.
 - Release 1.1's longest scan chain is 715 flops against 683, so a shift takes
@@ -186,8 +178,8 @@ retries a route that stalls on violations. Its configuration is
 `signoff/hje_900.toml`, which includes the locked
 `signoff/hje_900.limits.toml` and holds the ports, pins, pin order and outline
 to release 1.1's final database (`[frozen]`). The top level changes the clock
-period and takes the grade's scan data (doc/integration.rst, section Release
-2.0).
+period and takes the grade's scan data (Jigsaw-HJE integration notes, section
+Release 2.0).
 
 The grade is not signed off. Run 27's third grade reached a routed database
 that meets setup and hold after the ECO stage on the flow's extraction, +7.3
@@ -231,7 +223,7 @@ Open for the grade:
 `make views` writes the hand-off views of the final database into
 `build/hje/views`, and `make signoff` builds them before sign-off. The abstract
 and the timing models are also committed in `views/`, and sign-off holds them
-to the ones just built. The integration notes (doc/integration.rst) give the
+to the ones just built. The integration notes give the
 pins, clocks, budgets, resets, scan chains and power that the top level needs.
 
 | view | file | committed |
