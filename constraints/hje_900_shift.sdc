@@ -5,8 +5,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift mode holds the scan enable and the clock gates' test enable high.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Shift mode holds scan_mode high, and scan_en high at the scan flops.
+set_case_analysis 1 [get_ports scan_mode]
+
+# The constant goes on the flops' SE pins, not on the port, because an ICG whose test
+# enable is held at 1 passes no rising edge in OpenSTA and would leave its flops unclocked.
+# A netlist before the scan swap has no scan flop and no shift path.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # The tester holds both resets released while it shifts.
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]

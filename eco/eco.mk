@@ -45,8 +45,10 @@ eco-patch: $(ECO_BUILD)/eco_2_patch.odb
 ECO_LIBERTY = $(wildcard $(ECO_BUILD)/lib/*.lib) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(MAIN_VT)VT_SS_nldm_2*.lib) \
   $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 # registers of release 1.0 whose next state the patch changes: the read data and the error
-# flag of a register access, whose decode gains address 0x15 and whose ID bits change
-ECO_CHANGED := acc_rdata* acc_error*
+# flag of a register access, whose decode gains address 0x15 and whose ID bits change, and
+# the initialization's phase, address and seed load, which now also wait for an empty egress
+# (synthesis names the address flops after the nets they drive, init_word and init_address)
+ECO_CHANGED := acc_rdata* acc_error* init.phase* hash.seed_term* freelist.init_word* head.init_address*
 
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v FORCE
@@ -95,10 +97,13 @@ endif
 eco: eco-source
 	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.gds
 
+# Shift mode holds the scan enable at the scan flops, so that the clock gates pass the clock.
+ECO_SDC_SHIFT := constraints/hje_eco_shift.sdc
+
 # The release's targets run on the ECO's folder; none of them names a stage as a prerequisite
 # once the final database is given as made. The ECO's own stage rules stand aside there, since
 # their targets then share names with the release's.
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb BUILD=$(ECO_BUILD)
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb BUILD=$(ECO_BUILD) SDC_SHIFT=$(ECO_SDC_SHIFT)
 
 eco-views:
 	$(ECO_MAKE) views

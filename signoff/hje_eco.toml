@@ -25,7 +25,7 @@ sdc = ["constraints/hje_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/hje_shift.sdc"]
+sdc = ["constraints/hje_eco_shift.sdc"]
 
 # scan chains are stitched after placement
 [[inserted]]
