@@ -43,9 +43,15 @@ record flow $?
 wait $function_job
 record function $?
 
-# the grade's function checks on its patched sources, while its placement ends
-signoff_step g900-function signoff/hje_900.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-g900
+# release 1.1's and the grade's function checks on their patched sources, while the grade's
+# placement ends
+make eco-source > build/ci/eco-source.log 2>&1 || { echo "ci: eco-source FAILED"; cat build/ci/eco-source.log; }
+signoff_step eco-function signoff/hje_eco.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci-eco &
+eco_function_job=$!
+signoff_step g900-function signoff/hje_900.toml --only lock,design,bench,mutants -j 5 --out build/signoff/ci-g900
 record g900-function $?
+wait $eco_function_job
+record eco-function $?
 wait $g900_flow_job
 record g900-flow $?
 
@@ -58,12 +64,13 @@ record g900-early $?
 make -C tests all > build/ci/own-checks.log 2>&1
 record own-checks $?
 
-# release 1.1: the patched sources, their bench and the cone copy's bad inputs
+# release 1.1: the four-state reset and reset step checks on its sources, and the cone
+# copy's bad inputs
+make -C tests reset-x reset-step OUT=build/tests-eco-rtl DESIGN_JSON=eco/design.json > build/ci/eco-own-checks.log 2>&1
+record eco-own-checks $?
+
 make eco-cones-bad > build/ci/eco-cones.log 2>&1
 record eco-cones $?
-
-signoff_step eco-function signoff/hje_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci-eco
-record eco-function $?
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
