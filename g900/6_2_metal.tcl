@@ -304,8 +304,9 @@ route_with_retry $::env(ROUTE_RETRIES) release_keepout -output_drc $::env(BUILD)
 # keeps: on run 27's grade, 27 violations against clock wires stood for 25 iterations, and
 # stood again after the named nets were routed afresh. Each retry takes the V1 keep-out off
 # the micron around every violation, and the nets that the report names lose their wires and
-# are routed again, up to ROUTE_RETRIES times. The keep-out check after the route still holds
-# every cut.
+# are routed again. The last of ROUTE_RETRIES retries destroys every signal wire and routes
+# the whole block again on its guides, as the full route that ended clean before this stage
+# did. The keep-out check after the route still holds every cut.
 for {set round 1} {$round <= $::env(ROUTE_RETRIES)} {incr round} {
   set stream [open $::env(BUILD)/reports/metal_drc.rpt]
   set report [read $stream]
@@ -330,6 +331,13 @@ for {set round 1} {$round <= $::env(ROUTE_RETRIES)} {incr round} {
     set obstructions $kept
   }
   set named [dict create]
+  if {$round == $::env(ROUTE_RETRIES)} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set named [$net getName] $net
+      }
+    }
+  }
   foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
