@@ -495,7 +495,9 @@ Release 1.1 ECO
 
 Release 1.1 adds ``MISS_COUNT`` and the new ``ID`` value as a functional ECO
 on release 1.0's routed database, so that the rest of the layout keeps its
-placement, routing and sign-off. The RTL change is a patch of three files,
+placement, routing and sign-off. The same ECO mends the initialize command,
+which in release 1.0 starts clearing the table while result beats of earlier
+operations still wait on ``res_*`` (``quiet`` leaves out the egress). The RTL change is a patch of three files,
 applied by make to a copy of the sources and synthesized with release 1.0's
 settings.
 
@@ -520,6 +522,16 @@ settings.
      - ``acc_rdata[31:0]``, ``acc_error``
      - read data and error flag of a register access, whose decode gains
        address 0x15 and whose ``ID`` bits 1:0 change
+   * - egress
+     - none (new output ``idle``)
+     - no beat in the queue and none in the output register
+   * - initialization, hash
+     - ``init.phase``, ``hash.seed_term``, and the address flops, which
+       synthesis names ``freelist.init_word[6:0]`` and
+       ``head.init_address[7]`` after the nets they drive
+     - the initialize command leaves its drain phase, clears the address and
+       loads the active seed only once ``egress.idle`` is also 1, so that every
+       result beat of the earlier operations has left on ``res_*``
 
 The testbench change is a second patch (``eco/tb.patch``), so that release
 1.0's testbench still runs on release 1.0.

@@ -339,10 +339,11 @@ are not examined here.
 Release 1.1
 -----------
 
-Release 1.1's testbench is release 1.0's with the patch ``eco/tb.patch``,
-applied by ``make eco-source`` to a copy, and the ECO's configuration
-(``signoff/hje_eco.toml``) runs it on the patched RTL. Release 1.0's testbench
-is unchanged and still runs on release 1.0. The patch makes these changes:
+Release 1.1's testbench is release 1.0's with the patches ``eco/tb.patch``
+and ``eco/tb_init.patch``, applied in that order by ``make eco-source`` to a
+copy, and the ECO's configuration (``signoff/hje_eco.toml``) runs it on the
+patched RTL. Release 1.0's testbench is unchanged and still runs on release
+1.0. The patches make these changes:
 
 * The model counts ``MISS`` beats as they transfer, clears the count on a
   core reset and expects ``ID`` to read 0x484A4502. Every counter check reads
@@ -361,11 +362,29 @@ is unchanged and still runs on release 1.0. The patch makes these changes:
   each head bank, with ``res_tready`` held at 0 so that the contexts stay
   busy. A head write lost to a second merge of the same word then shows as
   an ``ABSENT`` delete or a ``MATCH`` probe.
+* ``init_drain``, the test of the second patch, writes ``CONTROL`` = 1
+  while one to five result beats wait on ``res_*`` with ``res_tready`` at 0.
+  The beats are the ``MISS`` beats of one to five probes, or the ``MATCH``
+  beats of one probe of a key inserted one to five times. The egress holds
+  five beats after their contexts have retired, so in these cases nothing
+  but the egress keeps the command waiting. Until every held beat has
+  transferred, ``op_tready`` must stay 0, and three reads each of
+  ``CONTROL`` and ``STATUS`` must show the initialization running. The beats
+  must then leave with the values they had before the command, and the keys
+  inserted before it must answer ``MISS``. The test runs after ``ring`` in
+  the same run, so the twelve runs of release 1.1 cover fourteen tests.
 
 With the patched testbench on release 1.0's RTL every run fails, at ``ID``
 (``register 00 reads 484a4501, expected 484a4502``) or at the first read of
 0x15. With ``count_miss`` counting while ``res_tready`` is 0, six runs fail,
 among them ``backpressure`` (``counter 15 reads 1218, expected 180 to 180``).
+
+On the RTL patch as it stood before commit 8b5cd23, whose initialize command
+did not wait for the egress, ``init_drain`` fails in each of its ten cases at
+the first reads after the command (``op_tready rose with 1 result beats of
+earlier operations held``). With the check of ``op_tready`` left out, the
+first read of ``STATUS`` fails instead (``CONTROL reads 00000001 and STATUS
+00000001``), as tried with one, three and five beats.
 
 The ECO's draw of mutants has the same text as release 1.0's outside the
 changed files. Without the ``hazard`` case its mutant 1, the merge guard of

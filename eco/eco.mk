@@ -2,7 +2,8 @@
 ECO_BUILD := build/hje_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_PATCHES := $(filter-out $(if $(wildcard eco/tb.patch),,eco/tb.patch),eco/rtl.patch eco/tb.patch)
+# eco/tb_init.patch applies on top of eco/tb.patch, so it is left out with it
+ECO_PATCHES := $(filter-out $(if $(wildcard eco/tb.patch),,eco/tb.patch eco/tb_init.patch),eco/rtl.patch eco/tb.patch eco/tb_init.patch)
 ECO_RTL_FILES = $(ECO_SRC)/rtl/hje_pkg.sv $(filter-out $(ECO_SRC)/rtl/hje_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 # the same digest rule as the release stages, kept in the ECO's build folder

@@ -49,7 +49,7 @@
       "+test=delete",
       "+test=full",
       "+test=backpressure",
-      "+test=ring",
+      "+test=ring,init_drain",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both,reset_scan",

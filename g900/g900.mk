@@ -1,7 +1,7 @@
 # Release 2.0, the 900 MHz grade: release 1.1's sources with the grade's RTL patch, built by
 # the release's own stage rules in build/hje_900 (make GRADE=g900 TARGET, or make g900-TARGET).
 G900_BUILD ?= build/hje_900
-G900_PATCHES := eco/rtl.patch eco/tb.patch g900/rtl.patch
+G900_PATCHES := eco/rtl.patch eco/tb.patch eco/tb_init.patch g900/rtl.patch
 
 .PHONY: g900-source
 # patched copies of the rtl and testbench: release 1.1's patches, then the grade's
