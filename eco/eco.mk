@@ -47,9 +47,8 @@ ECO_LIBERTY = $(wildcard $(ECO_BUILD)/lib/*.lib) $(wildcard $(PLATFORM_DIR)/lib/
   $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 # registers of release 1.0 whose next state the patch changes: the read data and the error
 # flag of a register access, whose decode gains address 0x15 and whose ID bits change, and
-# the initialization's phase, address and seed load, which now also wait for an empty egress
-# (synthesis names the address flops after the nets they drive, init_word and init_address)
-ECO_CHANGED := acc_rdata* acc_error* init.phase* hash.seed_term* freelist.init_word* head.init_address*
+# the initialization's phase, whose drain now also waits for an empty egress
+ECO_CHANGED := acc_rdata* acc_error* init.phase*
 
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v FORCE

@@ -9,7 +9,7 @@
    logic                                  count_hazard;
    logic                                  count_full;
    logic [1:0]                            count_parity;
-@@ -214,11 +216,13 @@
+@@ -214,7 +216,8 @@
      .count_result(count_result),
      .count_hazard(count_hazard),
      .count_full(count_full),
@@ -19,12 +19,14 @@
    );
  
    // table initialization
--  assign quiet = ~ingress_valid & ~hash_valid & ~|busy & head_idle;
-+  // result beats still queued for res_* hold the command too
-+  assign quiet = ~ingress_valid & ~hash_valid & ~|busy & head_idle & egress_idle;
- 
-   hje_init init (
-     .clk(core_clk),
+@@ -225,6 +228,7 @@
+     .rst_n(core_rst_sync_n),
+     .init_start(init_start),
+     .quiet(quiet),
++    .drained(egress_idle),
+     .seed_load(seed_load),
+     .clear_heads(clear_heads),
+     .load_list(load_list),
 @@ -437,7 +441,9 @@
      .res_tready(res_tready),
      .res_tdata(res_tdata),
@@ -68,6 +70,34 @@
    assign res_tdata = out_beat[127:0];
    assign res_tlast = out_beat[128];
  
+--- a/rtl/hje_init.sv
++++ b/rtl/hje_init.sv
+@@ -3,6 +3,7 @@
+   input  logic       rst_n,
+   input  logic       init_start,
+   input  logic       quiet,
++  input  logic       drained,
+   output logic       seed_load,
+   output logic       clear_heads,
+   output logic       load_list,
+@@ -37,11 +38,16 @@
+             phase <= DRAIN;
+           end
+         end
++        // The seed and the address load on every quiet cycle of the drain, and
++        // the clear waits until the result egress is empty too. No operation is
++        // accepted while the drain lasts, so the earlier seed loads are not seen.
+         DRAIN: begin
+           if (quiet) begin
+-            phase <= CLEAR;
+             address <= '0;
+           end
++          if (quiet & drained) begin
++            phase <= CLEAR;
++          end
+         end
+         default: begin
+           address <= address + 1'b1;
 --- a/rtl/hje_regs.sv
 +++ b/rtl/hje_regs.sv
 @@ -24,10 +24,11 @@
