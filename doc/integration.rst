@@ -261,6 +261,12 @@ model with one edited arc failing the check.
 No model is written for ``shift``. Shift timing is closed inside the block by
 sign-off in mode ``shift`` at every corner, and the top level needs only the
 scan port budgets of ``hje_shift.sdc``, 4.0 ns in and out of the 10 ns period.
+Release 1.0's ``hje_shift.sdc`` holds ``scan_en`` at 1 on the port, and with
+it every clock gate's test enable, so its sign-off in mode ``shift`` timed the
+``SI`` pins of 2,348 of the 10,400 scan flops; the others are timed by their
+``SI`` checks in mode ``func`` alone. From release 1.1 on the constraint is
+set on the scan flops' ``SE`` pins, the gates pass the clock, and every scan
+flop is timed in ``shift``. The port budgets are the same.
 A model of ``shift`` written from the kit's Liberty would be wrong, because
 OpenSTA passes no rising edge through a clock gate whose test enable is held at
 1. At SS such a model had clock to output arcs on four of the 156 outputs.
@@ -270,9 +276,12 @@ Release 1.1
 
 Release 1.1 is an ECO on release 1.0's layout. It adds ``MISS_COUNT`` at
 ring address 0x15 and reads 0x484A4502 from ``ID`` (Jigsaw-HJE interface,
-section Registers). The outline, the pins and their order, the power grid,
-the port budgets and every other register are those of release 1.0, so the
-block drops into the same place at the top level. Its abstract and timing
+section Registers). Its initialize command also waits until every result
+beat of the earlier operations has left on ``res_*``, where release 1.0 may
+raise ``op_tready`` with up to five of them still held. The outline, the
+pins and their order, the power grid, the port budgets and every other
+register are those of release 1.0, so the block drops into the same place at
+the top level. Its abstract and timing
 models are committed in ``views/eco`` and are written by ``make eco-views``
 into ``build/hje_eco/views``.
 

@@ -497,7 +497,14 @@ Release 1.1 adds ``MISS_COUNT`` and the new ``ID`` value as a functional ECO
 on release 1.0's routed database, so that the rest of the layout keeps its
 placement, routing and sign-off. The same ECO mends the initialize command,
 which in release 1.0 starts clearing the table while result beats of earlier
-operations still wait on ``res_*`` (``quiet`` leaves out the egress). The RTL change is a patch of three files,
+operations still wait on ``res_*`` (``quiet`` leaves out the egress). The
+seed and the address still load on every quiet cycle of the drain, and only
+the move to the clear waits for the egress as well. No operation is accepted
+during the drain, so the earlier loads are not seen, and the active seed's
+CRC and the address keep their cones. A first form with the egress in
+``quiet`` changed those registers too: its cone copy placed 617 cells, most
+of them beside the ``SEED`` flops, and its first route stood at 941
+violations there (run 28). The RTL change is a patch of four files,
 applied by make to a copy of the sources and synthesized with release 1.0's
 settings.
 
@@ -525,16 +532,15 @@ settings.
    * - egress
      - none (new output ``idle``)
      - no beat in the queue and none in the output register
-   * - initialization, hash
-     - ``init.phase``, ``hash.seed_term``, and the address flops, which
-       synthesis names ``freelist.init_word[6:0]`` and
-       ``head.init_address[7]`` after the nets they drive
-     - the initialize command leaves its drain phase, clears the address and
-       loads the active seed only once ``egress.idle`` is also 1, so that every
-       result beat of the earlier operations has left on ``res_*``
+   * - initialization
+     - ``init.phase``
+     - the drain moves to the clear only once ``egress.idle`` is also 1, so
+       that every result beat of the earlier operations has left on
+       ``res_*``
 
-The testbench change is a second patch (``eco/tb.patch``), so that release
-1.0's testbench still runs on release 1.0.
+The testbench changes are two further patches (``eco/tb.patch`` and
+``eco/tb_init.patch``), so that release 1.0's testbench still runs on release
+1.0.
 
 The miss counter stands outside the RTL's counter array. The array's flops
 are named after their flattened bit index, with element 0 at the top, so a

@@ -297,3 +297,15 @@ pin-table:
 	@PIN_TABLE_DB=$(BUILD)/6_final.odb PIN_TABLE_DOC=doc/pins.rst $(OPENROAD) flow/pin_table.tcl > $(LOGS)/pin_table.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/pin_table.log; exit 1; }
 	@grep -E '^(west|south|north|east|written|FAIL)' $(LOGS)/pin_table.log
+
+# scan flops whose SI pin is timed in mode shift, under the release's and the later shift
+# constraints
+SHIFT_DB ?= $(BUILD)/6_final.odb
+.PHONY: shift-paths
+shift-paths:
+	@mkdir -p $(LOGS)
+	@for sdc in constraints/hje_shift.sdc constraints/hje_eco_shift.sdc; do \
+	  SHIFT_DB=$(SHIFT_DB) SHIFT_SDC=$$sdc $(OPENROAD) flow/shift_paths.tcl > $(LOGS)/shift_paths.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/shift_paths.log; exit 1; }; \
+	  grep -E '^constraints' $(LOGS)/shift_paths.log; \
+	done

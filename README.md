@@ -114,7 +114,20 @@ times hold for that machine only: another machine took 5 h 29 min for the
 same clean `make signoff` of commit f36939c, with 4,343 s in detailed routing
 and 5,963 s in the ECO stage, and gave the same figures. Every figure in the
 table above is the release's. What the release does not cover is listed under
-"Open" above.
+"Open" above, and two faults of release 1.0 are mended only in release 1.1
+and the grade, since its RTL and stage inputs are frozen:
+
+- The initialize command starts clearing the table while up to five result
+  beats of earlier operations still wait on `res_*` with `res_tready` at 0:
+  `op_tready` rises and `CONTROL` reads 0 before those beats have left
+  (Jigsaw-HJE interface, section Initialize command). The beats leave later
+  with their values from before the command.
+- Its shift mode (`constraints/hje_shift.sdc`) holds `scan_en` at 1 on the
+  port, and with it every clock gate's test enable, so OpenSTA passes no
+  rising edge through the gates. Sign-off in mode `shift` therefore times the
+  `SI` pins of 2,348 of the 10,400 scan flops (run 28, `make shift-paths` on
+  the final database); the others are timed only by their `SI` checks in
+  mode `func`.
 
 ## Release 1.1
 
@@ -289,6 +302,7 @@ optimization, rather than the source files.
 | `make views` | the hand-off views from the final database |
 | `make bus-plan` | the bus plan table, `doc/bus_plan.rst`, from the final database |
 | `make pin-table` | the pin table, `doc/pins.rst`, from the final database |
+| `make shift-paths` | the scan flops whose `SI` pin is timed in mode `shift`, under release 1.0's and release 1.1's shift constraints (`SHIFT_DB`, the final database by default) |
 | `make clock-check` | insertion delay and skew of `core_clk` on the final database with its extracted parasitics |
 | `make scan-report` | each scan hop with its clock leaves, arrivals and hold buffers |
 | `make picture-route` | the routed layout picture, `build/hje/hje_routed.png` |
