@@ -300,13 +300,14 @@ global_route -end_incremental
 route_with_retry $::env(ROUTE_RETRIES) release_keepout -output_drc $::env(BUILD)/reports/metal_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITER)
 
-# The router can stall on violations between the nets that it routes again and wires that it
-# keeps: on run 27's grade, 27 violations against clock wires stood for 25 iterations, and
-# stood again after the named nets were routed afresh. Each retry takes the V1 keep-out off
-# the micron around every violation, and the nets that the report names lose their wires and
-# are routed again. The last of ROUTE_RETRIES retries destroys every signal wire and routes
-# the whole block again on its guides, as the full route that ended clean before this stage
-# did. The keep-out check after the route still holds every cut.
+# The router can stall on violations that no local reroute mends: on run 27's grade 27
+# violations against clock wires stood through retries of the nets that the report named,
+# and in run 28 a retry that destroyed every signal wire and routed again on the same guides
+# ended at 27 violations in the same places, so the guides of the incremental global route
+# hold them. Each retry takes the V1 keep-out off the micron around every violation,
+# destroys every signal wire and routes the whole block globally and then in detail again,
+# as the route that ended clean before this stage did, up to ROUTE_RETRIES times. The
+# keep-out check after the route still holds every cut.
 for {set round 1} {$round <= $::env(ROUTE_RETRIES)} {incr round} {
   set stream [open $::env(BUILD)/reports/metal_drc.rpt]
   set report [read $stream]
@@ -330,30 +331,21 @@ for {set round 1} {$round <= $::env(ROUTE_RETRIES)} {incr round} {
     }
     set obstructions $kept
   }
-  set named [dict create]
-  if {$round == $::env(ROUTE_RETRIES)} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set named [$net getName] $net
-      }
-    }
-  }
   foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {[$block findNet $name] eq "NULL"} {
       puts "ERROR net $name of the route's report not found"
       exit 1
     }
-    if {![$net isSpecial]} {
-      dict set named $name $net
-    }
   }
-  dict for {name net} $named {
-    if {[$net getWire] ne "NULL"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  puts "metal eco: violation retry $round, $released keep-out boxes removed, wires of [dict size $named] nets destroyed, routed again"
+  global_route -congestion_report_file $::env(BUILD)/reports/metal_congestion.rpt -verbose
+  puts "metal eco: violation retry $round, $released keep-out boxes removed, wires of $destroyed nets destroyed, routed again globally and in detail"
   route_with_retry $::env(ROUTE_RETRIES) release_keepout -output_drc $::env(BUILD)/reports/metal_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ROUTE_END_ITER)
 }
