@@ -194,24 +194,25 @@ to release 1.1's final database (`[frozen]`). The top level changes the clock
 period and takes the grade's scan data (Jigsaw-HJE integration notes, section
 Release 2.0).
 
-The grade is not signed off. Run 27's third grade reached a routed database
-that meets setup and hold after the ECO stage on the flow's extraction, +7.3
-ps at SS and +9.0 ps at FF. Its metal ECO stage then stood at 27 routing
-violations between the 18 nets that it routes again and clock wires, and
-stood at the same 27 after two retries that took the V1 keep-out off around
-them and routed the named nets afresh (run record "Runs 26 and 27"). No final
-database, GDS or views of the grade exist yet, so sign-off and the own checks
-on its layout have not run.
+The grade is not signed off. Run 28 built it from synthesis with release
+1.1's mend of the initialize command: its routed database meets setup and
+hold after the ECO stage on the flow's extraction, +8.8 ps at SS and +7.3 ps
+at FF. Its metal ECO stage then stood at 27 routing violations, and again
+after a retry that destroyed every signal wire and routed the block again on
+the same guides, with the same 27 markers in the same places (run record
+"Run 28"). Run 27's third grade had stood at 27 other violations in the
+same stage. No final database, GDS or views of the grade exist yet, so
+sign-off and the own checks on its layout have not run.
 
 | target | specification | measured | run, check |
 | --- | --- | --- | --- |
-| core clock at SS | 1.111 ns, no negative slack | setup +7.3 ps, hold +9.0 ps after the ECO stage (the flow's extraction, not sign-off) | run 27, `6_2_eco` log |
+| core clock at SS | 1.111 ns, no negative slack | setup +8.8 ps, hold +7.3 ps after the ECO stage (the flow's extraction, not sign-off) | run 28, `6_2_eco` log |
 | probe latency, chain link, throughput | 15 and 9 cycles, 2.0 cycles an operation | 13, 7, 1.167 | bench at commit 4372a78 |
 | line and branch coverage | 90% | 99.72% and 99.70% | `signoff --only coverage` at 4372a78 |
 | mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | `signoff --only mutants` at 4372a78 |
-| function at the ports | release 1.1's | every output equal in every cycle of 110,000 core cycles of random traffic with resets | `make -C tests grade-equal` |
-| core reset against a pending ring read | the read fails | every core cycle of the crossing hit at lags 1 to 3, 66 steps a lag | `make -C tests reset-step DESIGN_JSON=g900/design.json` |
-| size | about 50,000 cells | 47,509 after synthesis | run 27, synthesis |
+| function at the ports | release 1.1's | every output equal in every cycle of 110,000 core cycles of random traffic with resets | run 28, `make -C tests grade-equal` at d2698ba |
+| core reset against a pending ring read | fails within the interface's window | every core cycle of the crossing hit at lags 1 to 3, 66 steps a lag | `make -C tests reset-step DESIGN_JSON=g900/design.json` at 4372a78 |
+| size | about 50,000 cells | 47,648 after synthesis | run 28, synthesis |
 | outline and pins | release 1.1's | not yet checked (`[frozen]`) | |
 
 Where each check runs: `make ci` runs the grade's lock, design, bench and
@@ -225,8 +226,9 @@ Open for the grade:
 - Sign-off of the final database, with the views in `views/g900`, which are
   not committed yet, and the own checks on it.
 - The metal ECO stage does not end clean on the grade: 27 violations on M2
-  to M6 between its rerouted nets and clock wires, in 12 places, stand after
-  the nets on both sides are routed afresh.
+  to M6 stood in run 27 after the nets on both sides were routed afresh, and
+  27 others in run 28 after every signal net was routed again on the same
+  guides. Its retry now routes the block globally from scratch first.
 - The global router's two estimates after repair differed by 108 and 134 ps
   in opposite directions on two grades, so neither is a good guide to the
   detailed route.
