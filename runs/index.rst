@@ -308,3 +308,23 @@ clocks and placement parasitics, so hold is not judged there.
      - 0 (router, grade's detailed route)
      - not judged
      - r16_grade_900
+   * - 28
+     - 8b5cd23 clean clone; the ECO from d2698ba
+     - release 1.0 to GDS and sign-off; release 1.1's ECO to GDS and sign-off
+     - +9.3 (release 1.0, sign-off); ECO see record
+     - 0
+     - +8.0 (release 1.0, sign-off, FF)
+     - 0
+     - 0
+     - 9,200 (release 1.0, sign-off)
+     - r17_run_28
+   * - 28
+     - 8b5cd23 clean clone, the grade
+     - the grade to its metal ECO stage, which stood at 27 violations
+     - +8.8 (flow's extraction after the ECO stage)
+     - 0
+     - +7.3 (flow's extraction, FF)
+     - 0
+     - 27 (router, metal ECO stage)
+     - not judged
+     - r17_run_28

@@ -11,15 +11,19 @@ Yosys and OpenROAD scripts, around 16 SRAM macros.
 
 ## Status
 
-Two releases are signed off, and a third is in closure. Release 1.0 (commit
-104c6e5) is the block as first built. Release 1.1 adds the `MISS_COUNT`
-register and a new `ID` value as a functional ECO on release 1.0's routed
-database (see "Release 1.1" below). Release 2.0 is a 900 MHz grade of release
-1.1 with the same pins and outline (see "Release 2.0" below); it is not signed
-off yet. Run 27, a clean `make signoff` started at commit e42332a, rebuilt
-release 1.0 and the ECO with databases equal bit for bit to run 25's and
-ended "SIGNOFF PASS hje: 28 passed" and "SIGNOFF PASS hje-eco: 29 passed",
-with every own check passing on both. `signoff/pending` is empty.
+Release 1.0 is signed off. Release 1.1 and release 2.0 are in closure.
+Release 1.0 (commit 104c6e5) is the block as first built. Release 1.1 adds
+the `MISS_COUNT` register and a new `ID` value as a functional ECO on release
+1.0's routed database, and now also mends the initialize command, which in
+release 1.0 can clear the table while result beats still wait on `res_*`,
+and times every scan flop in mode `shift` (see "Release 1.1" below). Release
+2.0 is a 900 MHz grade of release 1.1 with the same pins and outline (see
+"Release 2.0" below). Run 28 rebuilt release 1.0 from an empty folder and
+ended "SIGNOFF PASS hje: 28 passed" with every own check passing and
+`runs/signoff.csv` unchanged. It laid out the mended ECO to GDS; its sign-off
+is described under "Release 1.1". Run 25's release 1.1 layout, before the
+mend, was signed off with commit 9dccd20's scripts. `signoff/pending` lists
+what is not met.
 
 Run 23 is the clean rebuild of release 1.0 from a fresh clone (every stage
 from an empty build folder, `env -i` with an empty home, four threads and
@@ -83,6 +87,10 @@ Closed for release 1.1 (run record "Runs 24 and 25"):
 
 Open:
 
+- Release 1.1's whole sign-off with the committed shift constraints has not
+  run; run 28's passed every check that had reported but slack in mode
+  `shift`, which the false path of commit 0047e0e mends in a partial run
+  (run record "Run 28").
 - Release 1.0's setup at SS passes by 9.3 ps, 0.7% of the period; release
   1.1's by 19.9 ps.
 - DRC is sampled. On release 1.0's GDS, 249 of the die's 435 windows have not
@@ -139,37 +147,58 @@ with release 1.0's settings and runs the ECO stages (`eco/2_patch.tcl`,
 `eco/3_route.tcl`, then release 1.0's final stage) into `build/hje_eco`. Its
 configuration is `signoff/hje_eco.toml`, with the same limits, a `[frozen]`
 table against release 1.0's database and the ECO's own targets (plan, section
-Release 1.1 ECO). Its views are in `views/eco`. Release 1.1 is run 25's ECO
-database, built by commit 9dccd20's scripts; later commits change no stage
-input. The picture `runs/hje_eco.png` shows its placement with the cells that
-the patch added highlighted, most of them in the registers unit at the
-south-east corner.
+Release 1.1 ECO). Its views are in `views/eco`, written from run 28's ECO
+database. The picture `runs/hje_eco.png` shows run 28's placement with the
+cells that the patch added highlighted, most of them in the registers unit
+at the south-east corner.
 
-In run 25, `make signoff` gave "SIGNOFF PASS hje-eco: 29 passed; not
-applicable: lock, antenna, levels, faults, record", and every own check
-passed on the ECO's database. `signoff run signoff/hje_eco.toml --release`
-ended "SIGNOFF PASS hje-eco: 30 passed; not applicable: lock, antenna, levels, faults".
+The patch also mends the initialize command: the drain moves to the clear
+only once the result egress is empty, so `op_tready` stays 0 and `CONTROL`
+reads 1 until every earlier result beat has left (testbench run
+`init_drain`, from `eco/tb_init.patch`). Its shift constraints
+(`constraints/hje_eco_shift.sdc`) hold `scan_en` at the scan flops' `SE`
+pins, so that every scan flop is timed in mode `shift`, and make
+`scan_en`'s paths into the `ring_clk` clock gates a false path, since it
+holds at 1 through a shift.
+
+Release 1.1 is not signed off at this commit. Run 28 laid the mended ECO out
+on run 28's release 1.0 database. Its full sign-off, with the shift
+constraints before the false path, gave every check but slack: mode `shift`
+missed by -3.48 ns at SS on `scan_en` into `node.node_gate`'s eight
+`ring_clk` copies, under the handshake bound between the clocks. With the
+false path (commit 0047e0e), `signoff --only slack,sdc,constrained,exceptions`
+on the same database passed slack 39 of 39. A whole sign-off run with the
+committed constraints has not been made. The own checks, the clock check
+and the views check passed on run 28's ECO database.
+
+Run 25's layout of release 1.1 before the mend, built by commit 9dccd20's
+scripts, gave "SIGNOFF PASS hje-eco: 29 passed" in `make signoff` and "30
+passed" with `--release`; the table gives its figures where run 28 has none.
+
+Rows that name run 28 come from the mended ECO; the others are run 25's, of
+the layout before the mend, and have not been measured again.
 
 | target | specification or aim | measured | run, check |
 | --- | --- | --- | --- |
+| initialize command | waits for every earlier result beat | `init_drain` passes; it fails in each of its ten cases on the RTL before the mend | run 28's sources, bench |
 | cells added by the ECO | at most 1,230, twice the plan's estimate | 653 (229 removed, 33 start cells swapped to SLVT) | run 25, `signoff` frozen |
 | start cells moved | 0 | 0 | run 25, `signoff` frozen |
 | nets rerouted | at most 2,530, the trial's figure and 10% | 2,296 | run 25, `signoff` frozen |
 | placement, pins, outline, clock tree of release 1.0 | unchanged but for the listed cells and sinks | unchanged | run 25, `signoff` frozen |
 | core clock at SS | 1.25 ns, no negative slack | setup +19.9 ps at SS, hold +11.5 ps at FF, extracted, met | run 25, `signoff` slack |
-| shift | 10 ns | setup +655.3 ps at SS | run 25, `signoff` slack |
+| shift | 10 ns, every scan flop timed | every `SI` pin timed; slack passed 39 of 39 items with the false path of commit 0047e0e | run 28, `signoff --only slack,sdc,constrained,exceptions` |
 | probe latency, chain link, throughput | 15 and 9 cycles, 2.0 cycles an operation | 13, 7, 1.156 | run 25, bench |
-| core clock insertion and skew | at most 350 ps and 80 ps at SS | 277.2 to 309.9 ps, 32.7 ps (release 1.0: 276.4 to 309.5 ps, 33.1 ps) | run 25, `make eco-clock-check` |
+| core clock insertion and skew | at most 350 ps and 80 ps at SS | 277.3 to 309.9 ps, 32.6 ps (release 1.0: 276.4 to 309.5 ps, 33.1 ps) | run 28, `make eco-clock-check` |
 | clock slew | 60 ps | 39.5 ps at most | run 25, `signoff` clocks |
 | slew and capacitance | at most 0.32 ns and 23.04 fF | 0 pins over | run 25, `signoff` electrical |
-| SLVT share | at most 32% of cells | 6.73% of 55,587 cells | run 25, `make eco-own-checks` |
-| scan | 16 chains, no clock mixed | 815 bits through every chain; chains 4, 7 and 14 at 684, 683 and 715 flops | run 25, `make eco-own-checks` |
+| SLVT share | at most 32% of cells | 6.79% of 55,574 cells | run 28, `make eco-own-checks` |
+| scan | 16 chains, no clock mixed | 815 bits through every chain; chains 4, 7 and 14 at 684, 683 and 715 flops | run 28, `make eco-own-checks` |
 | line and branch coverage | 90% | 99.72% and 99.70% | run 25, `signoff` coverage |
 | mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | run 25, `signoff` mutants |
 | equivalence | the patched RTL's netlist | every register | run 25, `signoff` equiv |
 | static IR drop | at most 3% per rail | 1.78% | run 25, `signoff` ir |
 | DRC, LVS | clean | 0 markers in 183 sampled windows of 435, 92 of the 98 that hold ECO cells or rerouted clock wires; LVS clean | run 25, `signoff` drc (with `--seed` 1 to 5) and lvs |
-| views | models equal to the block's timing | every port edge within 3 ps at SS, TT and FF, at most 1.11 ps apart | run 25, `make eco-views-check` |
+| views | models equal to the block's timing | every port edge within 3 ps at SS, TT and FF | run 28, `make eco-views-check` |
 | power | no target | 95.91 mW on the workload at TT | run 25, `signoff` power |
 
 From a clean checkout, `make signoff` took 2 h 3 min to release 1.0's GDS and
