@@ -436,7 +436,12 @@ the project's own stand beside it.
   ``res_tlast`` as well. Those gates now keep release 1.1's enables (plan,
   section 900 MHz grade). Two planted faults (the output register loading
   while a beat waits, and the predecessor register taking every row) are
-  rejected by ``grade-equal-bad``.
+  rejected by ``grade-equal-bad``. The grade's RTL also holds the mend of
+  the initialize command in its first form (the egress in ``quiet``) where
+  release 1.1 waits in the drain's phase alone, and ``grade-equal`` found
+  every output equal over its 110,000 cycles (run 28). That traffic takes
+  12 initialize commands, and the test does not count how many of them meet
+  beats held in the egress, so ``init_drain`` on both is the direct check.
 * ``reset-step`` (``tests/reset_step``) asserts the core reset against a
   pending ring read at one point in every core cycle of the crossing, from
   two ring cycles before the request toggle to five after it, for lags 1 to
