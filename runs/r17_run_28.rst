@@ -154,8 +154,17 @@ between the clocks for the register handshake. ``scan_en`` holds at 1
 through a shift, so commit 0047e0e makes those paths a false path in the
 shift constraints of release 1.1 and the grade. ``signoff run --only
 slack,sdc,constrained,exceptions`` on the same database then passed slack 39
-of 39. A whole sign-off run with the committed constraints was not made
-before the end of the run. The own checks (8 passed), the clock check
+of 39, and failed the crossing check:
+
+.. code-block:: text
+
+   FAIL  constrained  18 of 19 items passed
+           fail crossings/shift: core_clk to ring_clk: no bound on the paths to node.node_gate.icg/SE, node.node_gate.icg_split1/SE and 6 more
+
+A false path leaves the crossing without the bound that sign-off asks of
+every crossing, and the 4.0 ns budget of ``scan_en`` does not fit the 1.25 ns
+bound, so neither form signs off. A whole sign-off run with the committed
+constraints was started and had not ended by the end of the run. The own checks (8 passed), the clock check
 (277.3 to 309.9 ps, skew 32.6 ps at SS), the views check at SS, TT and FF and
 its bad case passed on the ECO's database.
 
@@ -233,7 +242,8 @@ It has not been judged.
 Still open
 ----------
 
-* Release 1.1's whole sign-off with the committed shift constraints, and
+* The bound of ``scan_en`` into the ``ring_clk`` clock gates in mode
+  ``shift`` (``signoff/pending``), then release 1.1's whole sign-off and
   ``--release``.
 * The grade's metal ECO stage with its new retry, then its final database,
   views, sign-off and own checks.
