@@ -164,7 +164,18 @@ of 39, and failed the crossing check:
 A false path leaves the crossing without the bound that sign-off asks of
 every crossing, and the 4.0 ns budget of ``scan_en`` does not fit the 1.25 ns
 bound, so neither form signs off. A whole sign-off run with the committed
-constraints was started and had not ended by the end of the run. The own checks (8 passed), the clock check
+constraints was started and had not ended by the end of the run.
+
+A trial of ``scan_en`` budgeted against ``ring_clk`` as well, with only its
+``core_clk`` launch kept out of ``ring_clk``, moved the miss to the other
+side (not committed):
+
+.. code-block:: text
+
+   fail setup/shift/SS: -3.3285 ns (at least 0), scan_en to slot_xbar.g_bank[0].bank.return_gate.icg_split18/SE; 1311 of 25274 endpoints miss, by 4276 ns in all
+
+One ``scan_en`` port into both domains cannot meet the 1.25 ns bound with a
+4.0 ns port budget in either direction. The own checks (8 passed), the clock check
 (277.3 to 309.9 ps, skew 32.6 ps at SS), the views check at SS, TT and FF and
 its bad case passed on the ECO's database.
 
