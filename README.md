@@ -163,9 +163,11 @@ pins, so that every scan flop is timed in mode `shift`, and make
 holds at 1 through a shift.
 
 Release 1.1 is not signed off at this commit. Run 28 laid the mended ECO out
-on run 28's release 1.0 database. Its full sign-off, with the shift
-constraints before the false path, gave every check but slack: mode `shift`
-missed by -3.48 ns at SS on `scan_en` into `node.node_gate`'s eight
+on run 28's release 1.0 database. Its sign-off with the shift constraints
+before the false path passed every check that reported before the run was
+stopped (frozen, equiv, LVS, electrical, coverage, bench and power among
+them; DRC, IR drop, gate-level simulation and mutants had not reported)
+and failed slack: mode `shift` missed by -3.48 ns at SS on `scan_en` into `node.node_gate`'s eight
 `ring_clk` copies, under the handshake bound between the clocks. With the
 false path of commit 0047e0e, `signoff --only slack,sdc,constrained,exceptions`
 on the same database passed slack 39 of 39 but failed the crossing check
