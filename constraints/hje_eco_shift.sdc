@@ -20,11 +20,6 @@ set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 source constraints/hje_common.sdc
 
-# scan_en stays at 1 through a shift. Its paths into the ring_clk gates' test enable start
-# at its core_clk budget and would meet the handshake bound between the clocks, though they
-# carry no transition in this mode; its paths into the core_clk gates keep the port budget.
-set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]

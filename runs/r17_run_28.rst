@@ -151,7 +151,7 @@ With ``scan_en`` free at the port, its paths into the test enable of the
 eight ``ring_clk`` copies of ``node.node_gate`` start at its ``core_clk``
 budget of 4.0 ns and meet the 1.25 ns bound that ``hje_common.sdc`` sets
 between the clocks for the register handshake. ``scan_en`` holds at 1
-through a shift, so commit 0047e0e makes those paths a false path in the
+through a shift, so commit 0047e0e made those paths a false path in the
 shift constraints of release 1.1 and the grade. ``signoff run --only
 slack,sdc,constrained,exceptions`` on the same database then passed slack 39
 of 39, and failed the crossing check:
@@ -163,8 +163,9 @@ of 39, and failed the crossing check:
 
 A false path leaves the crossing without the bound that sign-off asks of
 every crossing, and the 4.0 ns budget of ``scan_en`` does not fit the 1.25 ns
-bound, so neither form signs off. A whole sign-off run with the committed
-constraints was started and had not ended by the end of the run.
+bound, so neither form signs off. A whole sign-off run with the false path
+was started and stopped after its power check, when the false path was taken
+out.
 
 A trial of ``scan_en`` budgeted against ``ring_clk`` as well, with only its
 ``core_clk`` launch kept out of ``ring_clk``, moved the miss to the other
@@ -175,7 +176,9 @@ side (not committed):
    fail setup/shift/SS: -3.3285 ns (at least 0), scan_en to slot_xbar.g_bank[0].bank.return_gate.icg_split18/SE; 1311 of 25274 endpoints miss, by 4276 ns in all
 
 One ``scan_en`` port into both domains cannot meet the 1.25 ns bound with a
-4.0 ns port budget in either direction. The own checks (8 passed), the clock check
+4.0 ns port budget in either direction. The false path also failed CI's
+``signoff --early`` of the grade (``constrained``), so it was taken out
+again, and the miss stands in ``signoff/pending`` as slack. The own checks (8 passed), the clock check
 (277.3 to 309.9 ps, skew 32.6 ps at SS), the views check at SS, TT and FF and
 its bad case passed on the ECO's database.
 

@@ -88,10 +88,9 @@ Closed for release 1.1 (run record "Runs 24 and 25"):
 Open:
 
 - Release 1.1 is not signed off at this commit: in mode `shift`, `scan_en`
-  into the `ring_clk` clock gates' test enable either misses the handshake
-  bound between the clocks (-3.48 ns at SS) or, with the committed false
-  path, is a crossing without a bound (`signoff/pending`, run record "Run
-  28").
+  into the `ring_clk` clock gates' test enable misses the handshake bound
+  between the clocks by 3.48 ns at SS, and a false path there fails the
+  crossing check (`signoff/pending`, run record "Run 28").
 - Release 1.0's setup at SS passes by 9.3 ps, 0.7% of the period; release
   1.1's by 19.9 ps.
 - DRC is sampled. On release 1.0's GDS, 249 of the die's 435 windows have not
@@ -158,23 +157,19 @@ only once the result egress is empty, so `op_tready` stays 0 and `CONTROL`
 reads 1 until every earlier result beat has left (testbench run
 `init_drain`, from `eco/tb_init.patch`). Its shift constraints
 (`constraints/hje_eco_shift.sdc`) hold `scan_en` at the scan flops' `SE`
-pins, so that every scan flop is timed in mode `shift`, and make
-`scan_en`'s paths into the `ring_clk` clock gates a false path, since it
-holds at 1 through a shift.
+pins, so that every scan flop is timed in mode `shift`.
 
 Release 1.1 is not signed off at this commit. Run 28 laid the mended ECO out
-on run 28's release 1.0 database. Its sign-off with the shift constraints
-before the false path passed every check that reported before the run was
+on run 28's release 1.0 database. Its sign-off passed every check that reported before the run was
 stopped (frozen, equiv, LVS, electrical, coverage, bench and power among
 them; DRC, IR drop, gate-level simulation and mutants had not reported)
 and failed slack: mode `shift` missed by -3.48 ns at SS on `scan_en` into `node.node_gate`'s eight
-`ring_clk` copies, under the handshake bound between the clocks. With the
-false path of commit 0047e0e, `signoff --only slack,sdc,constrained,exceptions`
-on the same database passed slack 39 of 39 but failed the crossing check
-(`constrained`): the false path leaves a `core_clk` to `ring_clk` crossing
-without a bound. Both misses are one item in `signoff/pending`. A whole
-sign-off run with the committed constraints had not ended by the end of the
-run. The own checks, the clock check
+`ring_clk` copies, under the handshake bound between the clocks
+(`signoff/pending`). A false path on those paths (commit 0047e0e, taken out
+again) passed slack 39 of 39 in `signoff --only
+slack,sdc,constrained,exceptions` but failed the crossing check
+(`constrained`), since it leaves a `core_clk` to `ring_clk` crossing without a
+bound. The own checks, the clock check
 and the views check passed on run 28's ECO database.
 
 Run 25's layout of release 1.1 before the mend, built by commit 9dccd20's
@@ -192,7 +187,7 @@ the layout before the mend, and have not been measured again.
 | nets rerouted | at most 2,530, the trial's figure and 10% | 2,296 | run 25, `signoff` frozen |
 | placement, pins, outline, clock tree of release 1.0 | unchanged but for the listed cells and sinks | unchanged | run 25, `signoff` frozen |
 | core clock at SS | 1.25 ns, no negative slack | setup +19.9 ps at SS, hold +11.5 ps at FF, extracted, met | run 25, `signoff` slack |
-| shift | 10 ns, every scan flop timed | every `SI` pin timed; slack 39 of 39 with the false path of commit 0047e0e, which fails `constrained` | run 28, `signoff --only slack,sdc,constrained,exceptions` |
+| shift | 10 ns, every scan flop timed | every `SI` pin timed; -3.48 ns at SS on `scan_en` into the eight `ring_clk` gate copies, not met | run 28, `signoff` slack |
 | probe latency, chain link, throughput | 15 and 9 cycles, 2.0 cycles an operation | 13, 7, 1.156 | run 25, bench |
 | core clock insertion and skew | at most 350 ps and 80 ps at SS | 277.3 to 309.9 ps, 32.6 ps (release 1.0: 276.4 to 309.5 ps, 33.1 ps) | run 28, `make eco-clock-check` |
 | clock slew | 60 ps | 39.5 ps at most | run 25, `signoff` clocks |
