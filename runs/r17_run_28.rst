@@ -261,5 +261,6 @@ Still open
   ``--release``.
 * The grade's metal ECO stage with its new retry, then its final database,
   views, sign-off and own checks.
-* CI took 2,063 s with release 1.1's ECO and sign-off running beside it,
-  over the aim of 20 minutes.
+* CI took 2,063 s at 482d8d3 with release 1.1's ECO and sign-off running
+  beside it, and 1,917 s at a4f8681 alone ("ci: 10 passed, 0 failed"), over
+  the aim of 20 minutes since release 1.1's coverage and mutants were added.
