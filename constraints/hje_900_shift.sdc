@@ -19,7 +19,35 @@ if {[llength $scan_flops] > 0} {
 # The tester holds both resets released while it shifts.
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
-source constraints/hje_900_common.sdc
+# Board side, uncertainty and derates as in constraints/hje_900_common.sdc, whose bounds between the
+# clocks and on the resets are left out: the resets are constant here, and the clocks are
+# timed as related, as below.
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# board side
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# The tester drives both clock ports with its shift clock (Jigsaw-HJE integration notes,
+# section Test), so a path between the clocks is timed in one 10 ns period, without the
+# register handshake's bound. No such path carries data while the tester shifts: it ends at
+# a scan flop's D pin, which scan_en at 1 leaves unused, or at a clock gate's enable, which
+# scan_en at 1 overrides, or it starts at scan_en, which is static. For the same reason a
+# hold check between the clocks has no meaning here.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# As above: no path between the clocks carries data while the tester shifts.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -116,12 +116,20 @@ Test
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 15
 holds the ``ring_clk`` flops and chains 0 to 14 the ``core_clk`` flops. Every
 chain inverts its data an odd or even number of times according to its
-length, because the scan flop has only an inverting output. In ``shift`` both
-clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 and both resets are
-held released. In ``func`` ``scan_en`` and ``scan_mode`` are 0. With
-``scan_mode`` = 1 both resets bypass their synchronizers, so the tester
-releases each one as an input of its own clock domain (Jigsaw-HJE interface,
-section Resets).
+length, because the scan flop has only an inverting output. In ``shift`` the
+tester drives both clock ports with its shift clock at 10 ns, ``scan_en`` and
+``scan_mode`` are 1 and both resets are held released. In ``func``
+``scan_en`` and ``scan_mode`` are 0. The tester changes ``scan_en`` only
+between shift and capture, and gives it one shift period to reach every clock
+gate's test enable, of which 4.0 ns are outside the block. While the tester
+shifts, no path between the two clocks carries data: such a path ends at a scan
+flop's ``D`` pin or at a clock gate's enable, which ``scan_en`` at 1 leaves
+unused, or it starts at ``scan_en``. From release 1.1 on, the block's
+``shift`` constraints therefore time the two clocks as related, a path between
+them in one 10 ns period, and not under the 1.25 ns bound of the register
+handshake that ``func`` sets between them. With ``scan_mode`` = 1 both resets
+bypass their synchronizers, so the tester releases each one as an input of its
+own clock domain (Jigsaw-HJE interface, section Resets).
 
 The chains of the signed-off layout (run 23), traced in the final netlist by
 the scan shift test, are listed below. A chain inverts its data when its length is odd.
@@ -266,7 +274,8 @@ it every clock gate's test enable, so its sign-off in mode ``shift`` timed the
 ``SI`` pins of 2,348 of the 10,400 scan flops; the others are timed by their
 ``SI`` checks in mode ``func`` alone. From release 1.1 on the constraint is
 set on the scan flops' ``SE`` pins, the gates pass the clock, and every scan
-flop is timed in ``shift``. The port budgets are the same.
+flop is timed in ``shift``, as is ``scan_en`` into every clock gate's test
+enable (section Test). The port budgets are the same.
 A model of ``shift`` written from the kit's Liberty would be wrong, because
 OpenSTA passes no rising edge through a clock gate whose test enable is held at
 1. At SS such a model had clock to output arcs on four of the 156 outputs.
