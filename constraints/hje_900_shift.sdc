@@ -1,4 +1,4 @@
-# the 900 MHz grade: the release's constraints with core_clk at 1111 ps
+# the 900 MHz grade in mode shift: release 1.1's shift constraints, with the same 10 ns clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -469,7 +469,8 @@ second. The runs named here are described in the run record "Runs 26 and 27".
      - The shift constraints were said to differ from the release's in the
        clock period, while the shift clock stays at 10 ns.
      - minor
-     - Corrected: they differ only in the handshake bound.
+     - Corrected: they differed only in the handshake bound; since release
+       1.1's shift constraints time the clocks as related, they are equal.
      - none needed
    * - G15
      - The schedule gives 6 cycles a link and the bench reads 7.

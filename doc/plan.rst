@@ -444,7 +444,10 @@ and late derates of both clock paths below their shared net, 10 to 40 ps at
 FF, while within a leaf pessimism removal takes nearly all of it back.
 
 ``scan_en`` reaches about 11,200 pins and ``scan_mode`` a few. Both are
-constant in each sign-off mode, so only their slew is judged. The clock-tree
+constant in each sign-off mode. In release 1.0 only their slew is judged; from
+release 1.1 on the shift constraints hold ``scan_en`` at the scan flops only, so
+that it is timed into every clock gate's test enable (Jigsaw-HJE integration
+notes, section Test). The clock-tree
 stage builds their trees once the clock gates are split: leaves of at most 24
 loads within 30 um under a BUFx6f, then groups of at most 8 buffers, each
 level twice as wide, up to one root buffer that the port drives; repair then
@@ -696,9 +699,9 @@ release 1.1's (``rtl/`` with ``eco/rtl.patch``) with a patch of its own,
 release's stage scripts build it in ``build/hje_900`` with the settings in
 ``g900/settings.mk`` and the constraints ``constraints/hje_900_func.sdc`` and
 ``hje_900_shift.sdc``. The functional constraints differ from the release's in
-the clock period and the bound of the register handshake. The shift
-constraints keep the 10 ns shift clock and differ only in that bound, which
-both modes take from ``hje_900_common.sdc``. ``make g900-TARGET`` makes any
+the clock period and the bound of the register handshake, which they take from
+``hje_900_common.sdc``. The shift constraints are release 1.1's, with the
+10 ns shift clock and no handshake bound. ``make g900-TARGET`` makes any
 target of the flow for the grade.
 
 Budgets
