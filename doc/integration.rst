@@ -292,7 +292,9 @@ pins and their order, the power grid, the port budgets and every other
 register are those of release 1.0, so the block drops into the same place at
 the top level. Its abstract and timing
 models are committed in ``views/eco`` and are written by ``make eco-views``
-into ``build/hje_eco/views``.
+into ``build/hje_eco/views``, beside its constraints: ``hje_shift.sdc`` there
+is ``constraints/hje_eco_shift.sdc``, which times the two clocks as related in
+``shift`` (section Test).
 
 Three chains are longer, since the 34 new flops join the chains of the
 registers beside them. ``count_miss`` is on chain 4, ``regs.miss_increment``

@@ -404,6 +404,11 @@ were each caught by at least one run. They were applied to the first version
 of the RTL patch, in which the counter was a sixth element of the counter
 array, and were not repeated on the final one.
 
+On the sources with the initialize command's mend, run 29's sign-off drew
+the same five survivors (numbers 11, 99, 102, 105 and 107 of its draw),
+caught 29 of 30 mutants and 16 of 20 in control logic, and reached 99.72% of
+lines and 99.71% of branches.
+
 900 MHz grade
 -------------
 

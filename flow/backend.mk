@@ -212,7 +212,7 @@ views-write:
 	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/6_final.spef $(VIEWS_DIR)/hje_$$corner.spef; done
 	@for mode in func shift; do \
 	  if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
-	  { echo "# $$sdc with $(SDC_COMMON) inlined, written by make views"; \
+	  { echo "# $$sdc, with any source of $(SDC_COMMON) inlined, written by make views"; \
 	    sed -e '\#^source $(SDC_COMMON)$$#{r $(SDC_COMMON)' -e 'd}' $$sdc; } \
 	    > $(VIEWS_DIR)/hje_$$mode.sdc; \
 	  ! grep -q '^source constraints' $(VIEWS_DIR)/hje_$$mode.sdc || { echo "FAIL hje_$$mode.sdc still sources a file"; exit 1; }; \

@@ -328,3 +328,13 @@ clocks and placement parasitics, so hold is not judged there.
      - 27 (router, metal ECO stage)
      - not judged
      - r17_run_28
+   * - 29
+     - 8408071, on run 28's release 1.1 database
+     - sign-off of release 1.1 with the shift clocks related, and ``--release``
+     - +5.5 (sign-off)
+     - 0
+     - +11.6 (sign-off, FF)
+     - not run (run 28's route)
+     - 0 (sign-off's draw and seeds 1 to 5)
+     - 9,253 (sign-off)
+     - r18_run_29

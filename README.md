@@ -11,19 +11,18 @@ Yosys and OpenROAD scripts, around 16 SRAM macros.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1 and release 2.0 are in closure.
-Release 1.0 (commit 104c6e5) is the block as first built. Release 1.1 adds
-the `MISS_COUNT` register and a new `ID` value as a functional ECO on release
-1.0's routed database, and now also mends the initialize command, which in
-release 1.0 can clear the table while result beats still wait on `res_*`,
-and times every scan flop in mode `shift` (see "Release 1.1" below). Release
-2.0 is a 900 MHz grade of release 1.1 with the same pins and outline (see
-"Release 2.0" below). Run 28 rebuilt release 1.0 from an empty folder and
-ended "SIGNOFF PASS hje: 28 passed" with every own check passing and
-`runs/signoff.csv` unchanged. It laid out the mended ECO to GDS; its sign-off
-is described under "Release 1.1". Run 25's release 1.1 layout, before the
-mend, was signed off with commit 9dccd20's scripts. `signoff/pending` lists
-what is not met.
+Releases 1.0 and 1.1 are signed off. Release 2.0 is not: its work stands at
+run 28's metal ECO stage. Release 1.0 (commit 104c6e5) is the block as first
+built. Release 1.1 adds the `MISS_COUNT` register and a new `ID` value as a
+functional ECO on release 1.0's routed database, mends the initialize command,
+which in release 1.0 can clear the table while result beats still wait on
+`res_*`, and times every scan flop in mode `shift` (see "Release 1.1" below).
+Release 2.0 is a 900 MHz grade of release 1.1 with the same pins and outline
+(see "Release 2.0" below). Run 28 rebuilt release 1.0 from an empty folder
+and ended "SIGNOFF PASS hje: 28 passed" with every own check passing and
+`runs/signoff.csv` unchanged, and laid out release 1.1's mended ECO to GDS.
+Run 29 signed that layout off ("SIGNOFF PASS hje-eco: 30 passed", and 31
+with `--release`). `signoff/pending` lists what is not met.
 
 Run 23 is the clean rebuild of release 1.0 from a fresh clone (every stage
 from an empty build folder, `env -i` with an empty home, four threads and
@@ -33,8 +32,8 @@ and the ABC script from, and runs 25 and 27 rebuilt its databases bit for bit (r
 "Runs 24 and 25", "Runs 26 and 27"). The RTL of release 1.0 is frozen at
 commit 90344f0, release 1.1's change is a patch in `eco/` and the grade's a
 patch in `g900/`. Figures below name the run that made them; the runs are in
-`runs/`, and `runs/signoff.csv` holds run 25's recorded figures of both
-released configurations. The table gives release 1.0; the others are in
+`runs/`, and `runs/signoff.csv` holds the recorded figures of release 1.0
+(run 25, equal in run 28) and release 1.1 (run 29). The table gives release 1.0; the others are in
 their own sections.
 
 | target | specification | measured | run, commit |
@@ -76,10 +75,17 @@ Closed for release 1.0 since run 18 (run record "Run 23"):
 - Two clean builds gave bit-for-bit equal databases: runs 23 and 25 from
   `4_3_dplace.odb` to `6_final.odb`.
 
-Closed for release 1.1 (run record "Runs 24 and 25"):
+Closed for release 1.1 (run records "Runs 24 and 25", "Run 28", "Run 29"):
 
 - Release 1.1 is signed off, built by script on release 1.0's database, with
   no start cell moved and every target of the ECO met.
+- The initialize command waits until every earlier result beat has left
+  (`init_drain`), and the ECO was laid out again with that mend (run 28).
+- Sign-off in mode `shift` times the `SI` pins of all 10,434 scan flops,
+  where release 1.0's shift constraints time 2,350 of them on the same
+  database, and `scan_en` into every clock gate's test enable (run 29).
+- CI runs coverage and mutants on release 1.1's configuration, and the
+  four-state reset and core reset stepping checks on its sources.
 - The ECO's trials found four faults in their own scripts, each fixed before
   run 25: renamed counter flops, copied reset gates beside the port buffers,
   new nets left without wires by an incremental global route, and repair
@@ -87,17 +93,14 @@ Closed for release 1.1 (run record "Runs 24 and 25"):
 
 Open:
 
-- Release 1.1 is not signed off at this commit: in mode `shift`, `scan_en`
-  into the `ring_clk` clock gates' test enable misses the handshake bound
-  between the clocks by 3.48 ns at SS, and a false path there fails the
-  crossing check (`signoff/pending`, run record "Run 28").
 - Release 1.0's setup at SS passes by 9.3 ps, 0.7% of the period; release
-  1.1's by 19.9 ps.
+  1.1's by 5.5 ps (run 29).
 - DRC is sampled. On release 1.0's GDS, 249 of the die's 435 windows have not
   been checked; sign-off's draw and five seeded draws covered 186, all clean.
-  On release 1.1's GDS, the sign-off draw and five seeded draws covered 183
-  windows, all clean, among them 92 of the 98 that hold ECO cells or rerouted
-  clock wires; the other six and 252 windows in all are unchecked.
+  On release 1.1's GDS of run 28, the sign-off draw and seeds 1 to 5 drew 87
+  windows each, all clean (run 29); how many distinct windows they cover, and
+  which of those hold ECO cells, was not counted for this layout. On run
+  25's layout the same six draws covered 183 windows.
 - The route retry (`make route-retry-bad`) met a real DRT-1231 in three ECO
   trials (run 24a to 24c) and destroyed the named net's wires each time, but
   each trial was stopped during the second route. The first retried route
@@ -155,52 +158,47 @@ at the south-east corner.
 The patch also mends the initialize command: the drain moves to the clear
 only once the result egress is empty, so `op_tready` stays 0 and `CONTROL`
 reads 1 until every earlier result beat has left (testbench run
-`init_drain`, from `eco/tb_init.patch`). Its shift constraints
-(`constraints/hje_eco_shift.sdc`) hold `scan_en` at the scan flops' `SE`
-pins, so that every scan flop is timed in mode `shift`.
+`init_drain`, from `eco/tb_init.patch`).
 
-Release 1.1 is not signed off at this commit. Run 28 laid the mended ECO out
-on run 28's release 1.0 database. Its sign-off passed every check that reported before the run was
-stopped (frozen, equiv, LVS, electrical, coverage, bench and power among
-them; DRC, IR drop, gate-level simulation and mutants had not reported)
-and failed slack: mode `shift` missed by -3.48 ns at SS on `scan_en` into `node.node_gate`'s eight
-`ring_clk` copies, under the handshake bound between the clocks
-(`signoff/pending`). A false path on those paths (commit 0047e0e, taken out
-again) passed slack 39 of 39 in `signoff --only
-slack,sdc,constrained,exceptions` but failed the crossing check
-(`constrained`), since it leaves a `core_clk` to `ring_clk` crossing without a
-bound. The own checks, the clock check
-and the views check passed on run 28's ECO database.
+Its shift constraints (`constraints/hje_eco_shift.sdc`) hold `scan_en` at
+the scan flops' `SE` pins, so that every scan flop is timed in mode `shift`,
+and `scan_en` is timed into every clock gate's test enable. In `shift` the
+tester drives both clock ports with its shift clock, and no path between the
+clocks carries data while it shifts, so the two clocks are timed as related,
+in one 10 ns period, without the 1.25 ns bound of the register handshake
+(Jigsaw-HJE integration notes, section Test).
 
-Run 25's layout of release 1.1 before the mend, built by commit 9dccd20's
-scripts, gave "SIGNOFF PASS hje-eco: 29 passed" in `make signoff` and "30
-passed" with `--release`; the table gives its figures where run 28 has none.
-
-Rows that name run 28 come from the mended ECO; the others are run 25's, of
-the layout before the mend, and have not been measured again.
+Release 1.1 is signed off: run 28 laid the mended ECO out on run 28's release
+1.0 database, and run 29 signed that layout off with these constraints,
+"SIGNOFF PASS hje-eco: 30 passed" and, with `--release`, "31 passed" (run
+record "Run 29"). Every row below is of that layout.
 
 | target | specification or aim | measured | run, check |
 | --- | --- | --- | --- |
-| initialize command | waits for every earlier result beat | `init_drain` passes; it fails in each of its ten cases on the RTL before the mend | run 28's sources, bench |
-| cells added by the ECO | at most 1,230, twice the plan's estimate | 653 (229 removed, 33 start cells swapped to SLVT) | run 25, `signoff` frozen |
-| start cells moved | 0 | 0 | run 25, `signoff` frozen |
-| nets rerouted | at most 2,530, the trial's figure and 10% | 2,296 | run 25, `signoff` frozen |
-| placement, pins, outline, clock tree of release 1.0 | unchanged but for the listed cells and sinks | unchanged | run 25, `signoff` frozen |
-| core clock at SS | 1.25 ns, no negative slack | setup +19.9 ps at SS, hold +11.5 ps at FF, extracted, met | run 25, `signoff` slack |
-| shift | 10 ns, every scan flop timed | every `SI` pin timed; -3.48 ns at SS on `scan_en` into the eight `ring_clk` gate copies, not met | run 28, `signoff` slack |
-| probe latency, chain link, throughput | 15 and 9 cycles, 2.0 cycles an operation | 13, 7, 1.156 | run 25, bench |
+| initialize command | waits for every earlier result beat | `init_drain` passes, on the RTL and on the final netlist; it fails in each of its ten cases on the RTL before the mend | run 29, `signoff` bench and gatesim; run 28's sources |
+| cells added by the ECO | at most 1,230, twice the plan's estimate | 645 (234 removed, 56 resized) | run 29, `signoff` frozen and goals |
+| start cells moved | 0 | 0 | run 29, `signoff` frozen |
+| nets rerouted | at most 2,530, the trial's figure and 10% | 2,295 | run 29, `signoff` frozen |
+| placement, pins, outline, clock tree of release 1.0 | unchanged but for the listed cells and sinks | unchanged | run 29, `signoff` frozen |
+| core clock at SS | 1.25 ns, no negative slack | setup +5.5 ps at SS, hold +11.6 ps at FF, extracted, met | run 29, `signoff` slack |
+| shift | 10 ns, every scan flop timed | setup +5.28 ns at SS, hold +11.6 ps at FF; the `SI` pins of all 10,434 scan flops timed | run 29, `signoff` slack and `make shift-paths` |
+| probe latency, chain link, throughput | 15 and 9 cycles, 2.0 cycles an operation | 13, 7, 1.156 | run 29, bench |
 | core clock insertion and skew | at most 350 ps and 80 ps at SS | 277.3 to 309.9 ps, 32.6 ps (release 1.0: 276.4 to 309.5 ps, 33.1 ps) | run 28, `make eco-clock-check` |
-| clock slew | 60 ps | 39.5 ps at most | run 25, `signoff` clocks |
-| slew and capacitance | at most 0.32 ns and 23.04 fF | 0 pins over | run 25, `signoff` electrical |
+| clock slew | 60 ps | 39.5 ps at most | run 29, `signoff` clocks |
+| slew and capacitance | at most 0.32 ns and 23.04 fF | 0 pins over; 0.3186 ns and 15.54 fF at worst | run 29, `signoff` electrical |
 | SLVT share | at most 32% of cells | 6.79% of 55,574 cells | run 28, `make eco-own-checks` |
 | scan | 16 chains, no clock mixed | 815 bits through every chain; chains 4, 7 and 14 at 684, 683 and 715 flops | run 28, `make eco-own-checks` |
-| line and branch coverage | 90% | 99.72% and 99.70% | run 25, `signoff` coverage |
-| mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | run 25, `signoff` mutants |
-| equivalence | the patched RTL's netlist | every register | run 25, `signoff` equiv |
-| static IR drop | at most 3% per rail | 1.78% | run 25, `signoff` ir |
-| DRC, LVS | clean | 0 markers in 183 sampled windows of 435, 92 of the 98 that hold ECO cells or rerouted clock wires; LVS clean | run 25, `signoff` drc (with `--seed` 1 to 5) and lvs |
-| views | models equal to the block's timing | every port edge within 3 ps at SS, TT and FF | run 28, `make eco-views-check` |
-| power | no target | 95.91 mW on the workload at TT | run 25, `signoff` power |
+| line and branch coverage | 90% | 99.72% and 99.71% | run 29, `signoff` coverage |
+| mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | run 29, `signoff` mutants |
+| equivalence | the patched RTL's netlist | 10,438 of 10,438 registers, every output | run 29, `signoff` equiv |
+| static IR drop | at most 3% per rail | 1.78% VDD, 1.70% VSS | run 29, `signoff` ir |
+| DRC, LVS | clean | 0 markers outside the rules that stock blocks break, in sign-off's draw and five seeded draws of 87 of the 435 windows each; LVS clean, 0 of 57,090 nets open | run 29, `signoff` drc (with `--seed` 1 to 5) and lvs |
+| views | models equal to the block's timing | every port edge within 3 ps at SS, TT and FF | run 29, `make eco-views-check` |
+| power | no target | 95.94 mW on the workload at TT | run 29, `signoff` power |
+
+The own checks, the clock check and the views check's bad case ran on the
+same database in run 28 and were not run again, since the layout is the
+same.
 
 From a clean checkout, `make signoff` took 2 h 3 min to release 1.0's GDS and
 1 h 39 min more for release 1.0's views, sign-off and own checks, the ECO
