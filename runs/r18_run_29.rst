@@ -159,3 +159,13 @@ on 87 of the die's 435 windows, as sign-off's own draw did:
 How many distinct windows the six draws cover, and which of them hold ECO
 cells or rerouted clock wires, was not counted for this layout (the run record "Runs 24 and 25" counted both
 for run 25's layout).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 0fc9f1d, with ``env -i`` and an empty
+home, passed in 1,561 s ("ci: 10 passed, 0 failed"), against 2,063 s for the
+same steps run in three fixed phases at commit 3c22e2d. The last step to end
+is the grade's function checks (bench and mutants at four cores), which start
+once the grade's placement is there, so CI is still over its aim of 20
+minutes.
