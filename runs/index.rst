@@ -338,3 +338,6 @@ clocks and placement parasitics, so hold is not judged there.
      - 0 (sign-off's draw and seeds 1 to 5)
      - 9,253 (sign-off)
      - r18_run_29
+
+The time of CI, whose flows stop at detailed placement, is measured in the
+record r19_ci_time, not in this table.
