@@ -53,6 +53,10 @@ Runs
      - trial 2, with the three function checks at nice 10
      - 1,011
      - release 1.0's flow checks
+   * - commit af2e601
+     - trial 3's script, committed
+     - 1,092
+     - the grade's early sign-off, after its placement at 997 s
 
 Trials 1 to 3 ran on clones of commit a4bc76f with the working copy's
 ``scripts/ci.sh`` laid over it; trial 3's script is the one committed with
@@ -139,9 +143,16 @@ Seconds from the start of ``.ci/run``:
 CI ended "ci: 12 passed, 0 failed". The flows through placement set CI's
 time; the function checks end 1 to 2 minutes before them.
 
+At commit af2e601 the same script took 1,092 s ("ci: 12 passed, 0 failed").
+Every step was slower than in trial 3 by about the same share: the function
+checks ended at 860 to 956 s, release 1.0 was placed at 933 s (global
+placement 686 s) and the grade at 997 s (738 s), and the grade's early
+sign-off ended last. The margin to the aim was 108 s.
+
 Not measured
 ------------
 
 - A first run on a new machine, where ``scripts/install.sh`` must install
   packages.
-- How much the times vary from run to run beyond trials 1 to 3.
+- How much the times vary beyond these four runs; between trial 3 and
+  commit af2e601, with the same script, they differed by 81 s.

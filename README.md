@@ -318,7 +318,7 @@ optimization, rather than the source files.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (`scripts/ci.sh`; `.ci/run` installs the tools first). From the sources, at once: `signoff` lock, design, bench, coverage and mutants on release 1.0 and on release 1.1, and lock, design, bench and mutants on the 900 MHz grade; the four-state reset and core reset stepping checks on the sources of both releases, with their bad cases on release 1.0's. Beside them, release 1.0 and the grade through detailed placement. Once a database is placed: `signoff --early` on it; for release 1.0 also the flow's checks with their bad case, the route retry's bad case, scan shift and the Vt mix with their bad cases, and the cone copy's bad inputs. The function checks run at nice 10 beside the flows, which set CI's time: 1,011 s from a clean clone on the build machine, within the 20-minute aim (run record "CI time") |
+| `make ci` | the test command (`scripts/ci.sh`; `.ci/run` installs the tools first). From the sources, at once: `signoff` lock, design, bench, coverage and mutants on release 1.0 and on release 1.1, and lock, design, bench and mutants on the 900 MHz grade; the four-state reset and core reset stepping checks on the sources of both releases, with their bad cases on release 1.0's. Beside them, release 1.0 and the grade through detailed placement. Once a database is placed: `signoff --early` on it; for release 1.0 also the flow's checks with their bad case, the route retry's bad case, scan shift and the Vt mix with their bad cases, and the cone copy's bad inputs. The function checks run at nice 10 beside the flows, which set CI's time: 1,011 and 1,092 s in two runs from clean clones on the build machine, within the 20-minute aim (run record "CI time") |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement, scan stitching by location, repair |
 | `make gds` | clock tree (with the scan chains stitched again in clock-tree order and the test-enable trees), global and detailed routing, the ECO stage on the routed database, the metal ECO stage, the swap stage, final database and netlist, GDS |
 | `make signoff` | release 1.0 and the 900 MHz grade to GDS side by side, release 1.0's views, then `signoff` in full and the project's own checks (clock check, ECO stage's repair check, scan shift, four-state reset, core reset stepping, Vt mix, views check, each with its bad case); then release 1.1's ECO, its views, `signoff` on its configuration and the same own checks on its database; then the grade's views, `signoff` on its configuration, the same own checks and `grade-equal` |
