@@ -82,7 +82,10 @@ Findings
   took 137 and 149 s and global placement 683 and 708 s, against 70 and
   71 s and 437 and 490 s in run 28, where the two flows ran side by side
   with nothing else. At nice 10 for the function checks (trial
-  3) they took 95 and 88 s and 644 and 687 s.
+  3) they took 95 and 88 s and 644 and 687 s, and at commit af2e601, with the
+  same script, 105 and 110 s and 686 and 738 s. That spread is as large as
+  the gain over trial 2, so these runs do not show how much of it the lower
+  priority gave.
 - After placement, each early sign-off ran its six timing runs two at a time
   and its two audits one after the other at ``-j 2``, 213 s for the grade in
   trial 1, and 96 s at ``-j 6`` in trial 3. Scan shift and its bad cases
